@@ -12,7 +12,7 @@ MEMORIES = {
 
 
 def pattern_index(step):
-    """Index sent on the 7-bit pattern port for step 0..128 of the sequence."""
+    """Index sent on the 7-bit pattern port for pattern 0..128 of the sequence."""
     return step % 128
 
 
@@ -39,35 +39,51 @@ def misr_step(signature, word, width):
     return shifted ^ fold(word, width)
 
 
-def march(words):
-    """Operations seen by a memory of `words` words: (is_write, address, pattern index)."""
-    for step in range(PATTERNS):
-        index = pattern_index(step)
+def march_operations():
+    """Controller's operations, one a cycle: (is_write, address, pattern index).
+
+    Element 0 writes pattern 0 everywhere. Element s = 1 to 128 reads pattern
+    s - 1 and writes pattern s at each address in turn. Element 129 reads
+    pattern 128. Addresses always ascend.
+    """
+    for element in range(PATTERNS + 1):
         for address in range(ADDRESSES):
-            if address < words:
-                yield True, address, index
-                yield False, address, index
+            if element > 0:
+                yield False, address, pattern_index(element - 1)
+            if element < PATTERNS:
+                yield True, address, pattern_index(element)
 
 
-def run(words, width, stuck=None):
-    """Signature and fail flag after the whole sequence.
+def march(words):
+    """Operations that reach a memory of `words` words."""
+    for is_write, address, index in march_operations():
+        if address < words:
+            yield is_write, address, index
 
-    `stuck` optionally gives (address, bit, value) of one stuck cell, for fault tests.
+
+def run(words, width, stuck=None, alias_bit=None):
+    """Signature, fail flag and read count after the whole sequence.
+
+    `stuck` optionally gives (address, bit, value) of one stuck cell, and
+    `alias_bit` an address bit stuck at 0 in the decoder, for fault tests.
     """
     memory = [0] * words
     signature = SEED
     fail = False
+    reads = 0
     for is_write, address, index in march(words):
+        cell = address & ~(1 << alias_bit) if alias_bit is not None else address
         if is_write:
-            memory[address] = pattern(index, width)
+            memory[cell] = pattern(index, width)
             continue
-        data = memory[address]
-        if stuck is not None and stuck[0] == address:
+        data = memory[cell]
+        if stuck is not None and stuck[0] == cell:
             mask = 1 << stuck[1]
             data = (data | mask) if stuck[2] else (data & ~mask)
         fail |= data != pattern(index, width)
         signature = misr_step(signature, data, width)
-    return signature, fail
+        reads += 1
+    return signature, fail, reads
 
 
 def expected_signature(words, width):
@@ -75,5 +91,9 @@ def expected_signature(words, width):
 
 
 if __name__ == "__main__":
+    print(f"{sum(1 for _ in march_operations())} operations a group")
     for name, (words, width) in MEMORIES.items():
-        print(f"{name}: 0x{expected_signature(words, width):04X}")
+        signature, _, reads = run(words, width)
+        aliased, fail, _ = run(words, width, alias_bit=3)
+        print(f"{name}: {reads} reads, 0x{signature:04X}; "
+              f"address bit 3 stuck at 0: 0x{aliased:04X}, fail {int(fail)}")

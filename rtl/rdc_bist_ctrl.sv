@@ -26,11 +26,11 @@ module rdc_bist_ctrl import rdc_pkg::*; (
   output logic                refused
 );
 
-  localparam int  GROUPS      = 4;
-  localparam int  LAST_STEP   = 128;
-  localparam int  CLEAR_WAIT  = 3;   // bist_clear through the partitions' input flops
-  localparam int  ENABLE_WAIT = 2;   // the wrappers take operations two cycles after bist_en
-  localparam int  DRAIN_WAIT  = 7;   // last read through the wrappers' check pipeline
+  localparam int  GROUPS       = 4;
+  localparam int  LAST_ELEMENT = 129;
+  localparam int  CLEAR_WAIT   = 3;   // bist_clear through the partitions' input flops
+  localparam int  ENABLE_WAIT  = 2;   // the wrappers take operations two cycles after bist_en
+  localparam int  DRAIN_WAIT   = 7;   // last read through the wrappers' check pipeline
 
   typedef enum logic [2:0] {
     IDLE,
@@ -42,12 +42,11 @@ module rdc_bist_ctrl import rdc_pkg::*; (
 
   state_t     state;
   logic [1:0] group;
-  logic [7:0] step;        // 0 to 128, the pattern port carries its low seven bits
+  logic [7:0] element;     // 0 to 129
   logic [2:0] wait_count;
   logic       accept;
 
-  assign accept       = start && (state == IDLE) && !tracks_busy && !memory_busy;
-  assign bist_pattern = step[6:0];
+  assign accept = start && (state == IDLE) && !tracks_busy && !memory_busy;
 
   // GROUP ENABLES
   // Group g is partition g's four SRAMs and the deskew buffers of tracks 2g and 2g+1.
@@ -64,6 +63,9 @@ module rdc_bist_ctrl import rdc_pkg::*; (
   endfunction
 
   // SEQUENCE
+  // Element 0 writes pattern 0 at every address, elements 1 to 128 read the
+  // previous element's pattern and write their own at each address in turn,
+  // and element 129 reads pattern 128. Addresses ascend in every element.
   // Each group's enable falls in the cycle after its last read and the next
   // one's rises in the same cycle, so the stream sees BIST without a break.
   always_ff @(posedge clk) begin
@@ -72,17 +74,18 @@ module rdc_bist_ctrl import rdc_pkg::*; (
       group          <= '0;
       pair_bist_en   <= '0;
       deskew_bist_en <= '0;
-      step       <= '0;
-      wait_count <= '0;
-      bist_men   <= 1'b0;
-      bist_wen   <= 1'b0;
-      bist_ren   <= 1'b0;
-      bist_addr  <= '0;
-      bist_clear <= 1'b0;
-      busy       <= 1'b0;
-      done       <= 1'b0;
-      fail       <= 1'b0;
-      refused    <= 1'b0;
+      element        <= '0;
+      wait_count     <= '0;
+      bist_men       <= 1'b0;
+      bist_wen       <= 1'b0;
+      bist_ren       <= 1'b0;
+      bist_addr      <= '0;
+      bist_pattern   <= '0;
+      bist_clear     <= 1'b0;
+      busy           <= 1'b0;
+      done           <= 1'b0;
+      fail           <= 1'b0;
+      refused        <= 1'b0;
     end else begin
       bist_clear <= 1'b0;
 
@@ -117,31 +120,39 @@ module rdc_bist_ctrl import rdc_pkg::*; (
         ENABLE: begin
           wait_count <= wait_count - 3'd1;
           if (wait_count == 3'd1) begin
-            step      <= '0;
-            bist_addr <= '0;
-            bist_men  <= 1'b1;
-            bist_wen  <= 1'b1;
-            bist_ren  <= 1'b0;
-            state     <= RUN;
+            element      <= '0;
+            bist_addr    <= '0;
+            bist_pattern <= '0;
+            bist_men     <= 1'b1;
+            bist_wen     <= 1'b1;
+            bist_ren     <= 1'b0;
+            state        <= RUN;
           end
         end
 
         RUN: begin
-          if (bist_wen) begin
-            // read back the word just written
-            bist_wen <= 1'b0;
-            bist_ren <= 1'b1;
-          end else if ((bist_addr != 8'hFF) || (step != 8'(LAST_STEP))) begin
-            bist_wen  <= 1'b1;
-            bist_ren  <= 1'b0;
+          if (bist_ren && (element != 8'(LAST_ELEMENT))) begin
+            // write the element's pattern over the one just read
+            bist_wen     <= 1'b1;
+            bist_ren     <= 1'b0;
+            bist_pattern <= element[6:0];
+          end else if ((bist_addr != 8'hFF) || (element != 8'(LAST_ELEMENT))) begin
             bist_addr <= bist_addr + 8'd1;
             if (bist_addr == 8'hFF) begin
-              step <= step + 8'd1;
+              element      <= element + 8'd1;
+              bist_wen     <= 1'b0;
+              bist_ren     <= 1'b1;
+              bist_pattern <= element[6:0];
+            end else if (element != 8'd0) begin
+              // read the previous element's pattern first
+              bist_wen     <= 1'b0;
+              bist_ren     <= 1'b1;
+              bist_pattern <= 7'(element - 8'd1);
             end
           end else begin
             bist_men <= 1'b0;
             bist_ren <= 1'b0;
-            step     <= '0;
+            element  <= '0;
             if (group == 2'(GROUPS - 1)) begin
               pair_bist_en   <= '0;
               deskew_bist_en <= '0;
