@@ -33,11 +33,15 @@ module rdc_sram_tp256x32 (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_en_early <= 1'b0;
-      bist_en_pin   <= 1'b0;
     end else begin
       bist_en_early <= bist_en;
-      bist_en_pin   <= bist_en_early;
     end
+  end
+
+  // The pin flop has no reset and follows bist_en_early, so a reset clears
+  // the enables at once and A_BIST_EN a cycle later, never both in one cycle.
+  always_ff @(posedge clk) begin
+    bist_en_pin <= bist_en_early;
   end
 
   // An operation is dropped when the pin's BIST_EN changes in the cycle before or after it.
