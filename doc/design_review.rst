@@ -250,8 +250,12 @@ are listed in ``signoff/pending`` or in the README's open items.
      - Each address is written and read back at once, so an address-decoder
        fault (bit 3 stuck at 0) passes BIST with the fault-free signature.
      - serious
-     - A read of the previous pattern before each write. Open.
-     - a BIST run with an aliased address in the bench (to add)
+     - A true March sequence: element 0 writes pattern 0, elements 1 to 128
+       read the previous pattern and write their own at each ascending
+       address, element 129 reads pattern 128. Same length (66,048 cycles a
+       group) and fault-free signatures. With the fault the single-port
+       SRAMs fail with 0xF46A and 0x039B.
+     - netlist BIST with an aliased address (sim bad cases)
    * - C5
      - ``scan_en`` budgeted as if it came from the west edge, while the
        partition has it on the east edge and the top has no row for it.
@@ -268,8 +272,13 @@ are listed in ``signoff/pending`` or in the README's open items.
      - A sample reset in mid-BIST clears ``A_BIST_EN``'s pin flop in the
        same cycle as the enables, so an enable is high next to the edge.
      - minor
-     - Clear that flop one cycle later. Open.
-     - wrapper assertion in the partition bench, with a reset in mid-BIST
+     - In all three wrappers the ``A_BIST_EN`` flop has no reset and
+       follows the first ``bist_en`` flop, so a reset clears the enables
+       at once and ``A_BIST_EN`` a cycle later.
+     - no committed test yet: no bench run resets in mid-BIST, and only
+       the deskew wrapper has edge assertions, which are off in reset. The
+       partition unit bench's check of enables beside a ``BIST_EN`` edge
+       sees the fault once one of its runs resets in mid-BIST.
    * - C8
      - ``m_axis_tvalid`` stays 1 for three or four cycles after
        ``sample_rst_n`` falls, since assertion is synchronized, and a

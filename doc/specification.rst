@@ -361,21 +361,23 @@ before it can be loaded.
 Memory BIST
 -----------
 
-Every SRAM is tested by the March sequence of "Uma Nova Arquitetura de FPGA
-para Aplicações DSP Integrando Capacidades de BIST" (section 4): each word is
-written and read back with every state of a twisted-ring counter as the
-pattern. The read data is checked against the pattern and compacted into a
-16-bit signature register, as in section 3.3 of the same document. The
-controller sits in the top and drives each wrapper's ``bist_*`` inputs. Each
-wrapper drives the macro's own BIST port and holds one ``rdc_bist_compare``.
+Every SRAM is tested by the March algorithm of "Uma Nova Arquitetura de FPGA
+para Aplicações DSP Integrando Capacidades de BIST" (section 3.3, "Teste de
+Memórias RAM", and its Figure 2b), which applies every state of a
+twisted-ring counter to every word. The read data is checked against the
+expected pattern and compacted into a 16-bit signature register, as in the
+signature analyser of the same document's section on pseudo-random test
+("Teste Pseudo-aleatório", Figure 3). The controller sits in the top and
+drives each wrapper's ``bist_*`` inputs. Each wrapper drives the macro's own
+BIST port and holds one ``rdc_bist_compare``.
 
 Patterns
 ~~~~~~~~
 
-The sequence has 129 steps, ``s`` = 0 to 128. Step ``s`` writes the pattern
-of index ``k = s mod 128``, which is what the 7-bit ``bist_pattern`` port
-carries. Step 128 and step 0 have the same word (all zeros), so the 7-bit
-index loses nothing. Bit ``i`` of the 64-bit word of index ``k`` is:
+The test uses 129 patterns, ``p`` = 0 to 128. The 7-bit ``bist_pattern``
+port carries ``k = p mod 128``. Patterns 128 and 0 have the same word (all
+zeros), so the 7-bit index loses nothing. Bit ``i`` of the 64-bit word of
+index ``k`` is:
 
 - 1 if ``i < k``, for ``k`` up to 64,
 - 1 if ``i >= k - 64``, for ``k`` from 65 to 127.
@@ -383,27 +385,55 @@ index loses nothing. Bit ``i`` of the 64-bit word of index ``k`` is:
 So the words run 0x0, 0x1, 0x3, ... 0xFFFF_FFFF_FFFF_FFFF at ``k`` = 64, then
 0xFFFF_FFFF_FFFF_FFFE, ... 0x8000_0000_0000_0000 at ``k`` = 127, and 0x0
 again. A memory narrower than 64 bits takes the low bits of the 64-bit word.
-``rdc_bist_pattern`` computes this word for every wrapper and for the
-controller.
+``rdc_bist_pattern`` computes this word in every wrapper, for the write
+data and for the check.
 
 Order
 ~~~~~
 
-For each step, the addresses run from 0 to 255, and each address gets a
-write of the step's pattern followed by a read in the next cycle. One group
-therefore takes 129 x 256 x 2 = 66,048 cycles. The 64-word predictor memory
-ignores addresses 64 to 255: its wrapper issues no macro operation and no
-check for them.
+The reference gives the patterns and leaves the order of reads and writes
+open. We apply them as 130 March elements, each over the addresses 0 to 255
+in ascending order, one operation per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - at each address
+     - cycles
+   * - 0
+     - write pattern 0
+     - 256
+   * - ``e`` = 1 to 128
+     - read pattern ``e - 1``, then write pattern ``e`` in the next cycle
+     - 128 x 512
+   * - 129
+     - read pattern 128
+     - 256
+
+Each read expects the word that the previous element left at its address,
+so every word is read once with each pattern. One group takes 256 + 65,536 +
+256 = 66,048 cycles, with 33,024 reads of a 256-word memory. The 64-word
+predictor memory ignores addresses 64 to 255: its wrapper issues no macro
+operation and no check for them, which leaves 8,256 reads. The operation,
+address and pattern index come from flops in the controller, and the
+wrappers take them as a write and a read of the index on their port, so
+the order needs no change in the partition.
 
 Wrapper timing
 ~~~~~~~~~~~~~~
 
 The wrapper registers the macro's enables, address and write data (the BIST
 data as its 7-bit pattern index), so an operation presented at the wrapper's
-inputs in cycle ``c`` reaches the macro pins in cycle ``c + 1``. ``bist_en`` takes one more flop to the macro's ``A_BIST_EN`` pin.
-This lets the wrapper see an edge of ``A_BIST_EN`` one cycle ahead, and it
-holds both ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and the cycle
-after every edge, as the macro's datasheet asks.
+inputs in cycle ``c`` reaches the macro pins in cycle ``c + 1``. ``bist_en``
+takes one more flop to the macro's ``A_BIST_EN`` pin. This lets the wrapper
+see an edge of ``A_BIST_EN`` one cycle ahead, and it holds both ``A_MEN``
+and ``A_BIST_MEN`` low in the cycle before and the cycle after every edge,
+as the macro's datasheet asks. The flop of ``A_BIST_EN`` (and ``B_BIST_EN``)
+has no reset and always follows the first one, which the reset clears. A
+reset in mid-BIST therefore clears the enables at its first edge and
+``A_BIST_EN`` at the next, so the macro never sees an operation beside the
+edge.
 
 Seen from the wrapper's inputs:
 
@@ -459,6 +489,50 @@ by the reference model (``model/bist.py``):
      - 256 x 32
      - 33,024
      - 0xFEB1
+
+The reads see the same words in the same order as when each address is
+written and read back at once, so a unit testbench that drives a wrapper
+that way expects the same signatures.
+
+Address faults
+~~~~~~~~~~~~~~
+
+Take address bit 3 of a single-port SRAM stuck at 0, so that address
+``a + 8`` (bit 3 set) reaches the word of address ``a``. In element ``e``,
+address ``a`` is read and then written with pattern ``e`` before address
+``a + 8`` is read, and that read expects pattern ``e - 1``. Consecutive
+patterns always differ, in one bit, so the first read of address 8 in
+element 1 already sets the fail flag, and each of elements 1 to 128 puts
+wrong words into the signature. Only element 129 reads what it expects. A
+write followed at once by a read of the same address reads back whatever it
+wrote, so that order would pass this fault with the fault-free signature.
+The 32-bit deskew buffer sees such a
+fault in every element but those whose two patterns have equal low 32 bits
+(``e`` = 33 to 64 and 97 to 128). With bit 3 stuck at 0 the model gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - fail
+     - signature
+   * - coefficient 256 x 64
+     - 1
+     - 0xF46A
+   * - predictor 64 x 64
+     - 1
+     - 0x039B
+   * - deskew buffer 256 x 32
+     - 1
+     - 0xF2CD
+
+The netlist BIST run with the top's RTL around the partition's final
+netlist (``make netlist-bist-top-rtl``), with the kit's single-port model
+changed so that the macro ignores address bit 3, gave ``BIST_STATUS`` 0x6,
+fail on all 16 single-port SRAMs with exactly these two signatures, and the
+fault-free signature on the eight deskew buffers, whose model was left as
+it is. The same run without the change passed with the fault-free
+signatures on all 24.
 
 Partition
 ---------
@@ -1415,10 +1489,9 @@ it through a register in the top, a cycle late. It then pulses ``bist_clear`` to
 cycles for it to pass the partitions' input flops, and runs the four groups
 in turn. Each group raises its ``bist_en`` bits, waits two cycles (the
 wrappers take no operation in the cycle of a ``BIST_EN`` edge and the one
-after it), and issues the March sequence of "Memory BIST": 129 steps of 256
-addresses, each a write and a read in consecutive cycles, with the
-operation, address and pattern index driven from flops and shared by all
-wrappers. In the cycle after the last read the group's enables fall and the
+after it), and issues the 130 March elements of "Memory BIST" without a
+gap, with the operation, address and pattern index driven from flops and
+shared by all wrappers. In the cycle after the last read the group's enables fall and the
 next group's rise together, so the stream stays in BIST for the whole run.
 After the last group the controller waits seven cycles for the final reads
 to pass the check pipelines, then takes the fail flags and ends. The deskew
@@ -1433,7 +1506,7 @@ its fail flag no later than a partition's, which adds an output flop.
      - cycles
    * - clear
      - 3
-   * - each group: enable, then 129 x 256 x 2 operations
+   * - each group: enable, then 256 + 128 x 512 + 256 operations
      - 2 + 66,048
    * - drain
      - 7
@@ -1791,11 +1864,13 @@ structure but the partitions' resets:
 Notes for the flow
 ~~~~~~~~~~~~~~~~~~
 
-- The cross-clock bounds also cover a scan chain that steps between a
-  ``clk_reg`` flop and a ``clk_sample`` flop of the top, so the flow repairs
-  no hold on such a step. In test mode both trees carry ``scan_clk[0]``, and
-  the shift mode times it. A chain tail must therefore stay in one domain, or
-  shift mode shows the step's hold.
+- In test mode both trees carry ``scan_clk[0]``, and capture times the
+  crossings between ``clk_reg`` and ``clk_sample`` flops, and the step from
+  a partition's chain into a register-domain tail, as paths of one clock.
+  The flow constraints therefore keep hold checked across the crossings,
+  on the edges that the two clocks share, and the flow repairs it. A tail
+  still keeps to one domain, so that no chain steps between the two trees
+  inside the top.
 - The partition's timing views must be written without the drive of the
   ``clk`` port, because the views would otherwise count it into every arc.
 
@@ -2365,10 +2440,10 @@ edge:
 - west: each track's samples at the height of its partition's half,
 - east: the AXI4-Stream port in bit order, between the SRAM rows
   (y 794 to 1294 um), beside the output stage,
-- south: ``clk_sample`` 5.28 um from the west margin, the five scan clocks
-  beside it, then the other test inputs and the sample reset, and the
-  register port, ``clk_reg``, ``reg_rst_n`` and the scan outputs under the
-  top column.
+- south: ``clk_reg`` 2.4 um and ``clk_sample`` 5.28 um from the west
+  margin, the five scan clocks beside them, then the other test inputs and
+  the sample reset, and the register port, ``reg_rst_n`` and the scan
+  outputs under the top column.
 
 Power grid
 ~~~~~~~~~~
@@ -2452,23 +2527,33 @@ first global placement, the chains are stitched by location.
 - A partition cuts its flops into five bands of equal count by height. Chain
   j runs through band j from west to east, up one column and down the next,
   from ``scan_in[j]`` to ``scan_out[j]``.
-- The top cuts its flops into four bands beside the four partitions, and
-  each band into five tails. Chain c = 5p + j leaves partition p at
-  ``scan_out[j]`` and runs through its tail to ``scan_out[c]``.
+- The top keeps each tail in one clock domain. It cuts its sample-domain
+  flops into four bands beside the four partitions and each band into four
+  tails, and its register-domain flops into four bands. Chain c = 5p + j
+  leaves partition p at ``scan_out[j]`` and runs through its tail to
+  ``scan_out[c]``: tails j = 0 to 3 hold sample flops, tail 4 register
+  flops.
 - No chain ends on the first stage of a synchronizer: the last two flops
   swap where that would happen.
 
-This gives 5 x 1004 flops in each partition and 20 tails of 149, so every
-one of the 20 chains holds 1153 flops. Buffers and inverter pairs that
+This gives 5 x 1004 flops in each partition. Of the top's 3535 flops, 2918
+are in the sample domain and 617 in the register domain, so the tails hold
+182 or 183 and 154 or 155 flops, and the chains 1154 to 1187, within 3% of
+each other. Buffers and inverter pairs that
 placement puts on a chain are allowed.
 
 Clock tree
 ~~~~~~~~~~
 
-Entry points are fixed by the floorplan. ``clk_sample`` and the scan clocks
-enter at the southwest corner beside the clock root, each partition's
-``clk`` pin is at mid-height of its west edge beside the west strip, and the
-south strip carries the top's trunk to the column.
+Entry points are fixed by the floorplan. ``clk_sample``, ``clk_reg`` and the
+scan clocks enter at the southwest corner. The six test clock muxes stand
+fixed in one row of the south strip just east of the west strip, beside
+those pins, so that each group's functional and shift clocks share every
+cell below its mux. Each partition's ``clk`` pin is at mid-height of its
+west edge beside the west strip, and the south strip carries the top's and
+the register file's trunks to the column. Until run 13 the placer put the
+muxes beside their loads, 2.1 to 2.8 mm from the pins, and the clock ports
+reached them over unbuffered wires that the shift clocks did not share.
 
 Each level's tree is built by the flow's tree builder with clusters of at
 most 8 sinks, the kit's fanout limit, and at most 160 um between its cells.
@@ -2489,10 +2574,18 @@ the balance put the partitions' flops about 0.5 ns after the top's. The
 clock root therefore balances the two itself. The partitions' flops, each
 counted from its ``clk`` pin by the partition's own mean latency from its
 flow report, and the top's flops are brought to the later of the two, with
-1 ns more on the top's own flops (``CLOCK_ROOT_LEAD``). The buffers that
+1.3 ns more on the top's own flops (``CLOCK_ROOT_LEAD``). The buffers that
 this puts behind the top's mux are the early points from which the deskew
-SRAMs at the column's north end are clocked; the insertion keeps about
-0.9 ns to its limit.
+SRAMs at the column's north end are clocked.
+
+In test mode ``u_reg_mux`` passes ``scan_clk[0]`` with group 0's mux, so
+the register file shifts and captures with the top's sample flops. Its tree
+alone is about 2.5 ns shorter than group 0's, which in run 12 put the
+register file's flops 2.2 ns ahead of the rest of group 0 and failed shift
+hold, port skew and the stagger. The clock root therefore also pads the
+register mux until its registers' mean arrival below the mux equals group
+0's below its own mux. Each functional clock port gets one buffer beside the
+muxes, and the muxes are kept from repair once padded.
 
 SRAM clocks. ``flow/sram_clock_tap.tcl`` takes each SRAM's clock pins
 (``A_CLK`` and ``A_BIST_CLK``, and the ``B_`` pair of the two-port macro) off
