@@ -3045,7 +3045,8 @@ reach its settings control, BIST port and resets.
 Mutants
 ~~~~~~~
 
-Every surviving mutant gets a better test. Four of the top's draw stay
+Every surviving mutant gets a better test. On the RTL of commit 27e4e30
+the top's draw catches 26 of 30 and 19 of 20 in control logic. Five stay
 alive because no test at the ports can tell them from the design:
 
 - The low bit of one multiplier input of branch metric 14 of track 5,
@@ -3067,6 +3068,11 @@ alive because no test at the ports can tell them from the design:
   ``bist_en`` rises. The top refuses a BIST start while an access waits
   or runs, and its memory bridge refuses every access during BIST, so a
   partition never sees ``bist_en`` rise with an access waiting.
+- The BIST controller's clearing of its fail flag when a start is accepted.
+  The flag is set again at the end of every run, so the mutant shows only
+  in ``BIST_STATUS`` read during a run that follows a failed one. With the
+  kit's SRAM models no run fails, so the flag is always 0 when a run
+  starts.
 
 X check
 ~~~~~~~
