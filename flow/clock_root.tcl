@@ -57,6 +57,19 @@ proc pad_prune {net} {
   }
 }
 
+# A port's net, or the net behind the port's own buffer.
+proc pad_at_port {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  set driver [pad_driver $net]
+  if {$driver eq "NULL" || ![pad_repeater [$driver getInst]]} {
+    return 0
+  }
+  set above [[[$driver getInst] findITerm A] getNet]
+  return [expr {[llength [$above getBTerms]] > 0}]
+}
+
 set muxes {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
@@ -187,9 +200,13 @@ foreach mux $muxes {
     if {$driver eq "NULL" || ![pad_repeater [$driver getInst]]} {
       break
     }
-    set root [[[$driver getInst] findITerm A] getNet]
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$above getBTerms]]} {
+      break
+    }
+    set root $above
   }
-  if {$root eq $in_net || [llength [$root getBTerms]] == 0} {
+  if {$root eq $in_net || ![pad_at_port $root]} {
     continue
   }
   dict set old_arrival [$mux getName] [pad_arrival [pad_sta_pin $output] $corner]
@@ -197,6 +214,30 @@ foreach mux $muxes {
   [$mux findITerm A0] connect $root
   pad_prune $in_net
   lappend moved $mux
+}
+
+# PORT BUFFERS
+# A clock port that meets the muxes directly gets one buffer beside them, as
+# every switching port must have.
+foreach mux $muxes {
+  set net [[$mux findITerm A0] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+    continue
+  }
+  set port [lindex [$net getBTerms] 0]
+  set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+  set buffer [odb::dbInst_create $block $::pad_master "${name}_port_buffer"]
+  set box [$mux getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set behind [odb::dbNet_create $block "${name}_port_net"]
+  $behind setSigType CLOCK
+  foreach pin [$net getITerms] {
+    $pin disconnect
+    $pin connect $behind
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $behind
 }
 estimate_parasitics -placement
 
@@ -209,7 +250,7 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_latency.tcl
 set own {}
 set blocks {}
-foreach mux $moved {
+foreach mux $muxes {
   set pins [pad_block_pins [[$mux findITerm X] getNet]]
   if {[llength $pins]} {
     lappend blocks [list $mux [lindex $pins 0]]
@@ -242,5 +283,42 @@ if {![llength $blocks] || $block_latency eq {}} {
     lassign $item mux pin
     pad_behind $mux $pin [expr {$common - $block_latency}] $corner
   }
+}
+# REGISTER CLOCK IN SHIFT GROUP 0
+# In test mode the register mux passes scan_clk[0], as group 0's mux does, so
+# the register file shifts with the top's sample flops. The register mux gets
+# buffers until its tree below the mux is as long as group 0's below its mux.
+# Both muxes take scan_clk[0] from one net, side by side at the root.
+set register_muxes {}
+set sample_muxes {}
+foreach mux $muxes {
+  if {[pad_clock [pad_sta_pin [$mux findITerm X]] $corner] eq $clock} {
+    lappend sample_muxes $mux
+  } else {
+    lappend register_muxes $mux
+  }
+}
+foreach register_mux $register_muxes {
+  set test_net [[$register_mux findITerm A1] getNet]
+  set partner {}
+  foreach mux $sample_muxes {
+    if {[[$mux findITerm A1] getNet] eq $test_net} {
+      set partner $mux
+    }
+  }
+  if {$partner eq {}} {
+    utl::error FLW 922 "no sample clock mux shares [$register_mux getName]'s test clock"
+  }
+  set register_clock [pad_clock [pad_sta_pin [$register_mux findITerm X]] $corner]
+  set sample_tree [expr {[pad_register_mean $clock $corner] - [pad_arrival [pad_sta_pin [$partner findITerm X]] $corner]}]
+  set register_output [$register_mux findITerm X]
+  set register_root [pad_arrival [pad_sta_pin $register_output] $corner]
+  set register_tree [expr {[pad_register_mean $register_clock $corner] - $register_root}]
+  utl::info FLW 923 [format "%s: tree %.3f ns below the mux, %s's %.3f ns" \
+    [$register_mux getName] $register_tree [$partner getName] $sample_tree]
+  pad_behind $register_mux $register_output [expr {$register_root + $sample_tree - $register_tree}] $corner
+  estimate_parasitics -placement
+  utl::info FLW 924 [format "%s registers now %.3f ns below the mux" $register_clock \
+    [expr {[pad_register_mean $register_clock $corner] - $register_root}]]
 }
 global_connect

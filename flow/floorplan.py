@@ -42,6 +42,9 @@ SOUTH_STRIP = 41.58         # clock root, test muxes, trunk to the top column
 PAIR_CHANNEL = 11.34        # between partitions
 COLUMN_GAP = 20.16          # partitions' east edge to the deskew SRAMs
 CLOCK_ROOT_ROOM = 400.0     # south strip kept open east of the west strip, for the clock root
+ROOT_OFFSET = 4.8           # west strip's east edge to the first test clock mux
+ROOT_ROW = 2                # core row of the test clock muxes
+ROOT_GAP = 1.92             # between neighbouring muxes
 FACING_CHANNEL = 78.24      # logic and upright routing between the two SRAMs of a facing pair
 BACK_GAP = 2.4              # between SRAMs back to back: their n-wells need 1.8 um of p-well between them
 COLUMN_SOUTH = 60.0         # core's south edge to the south SRAM row: pin escapes and the trunk
@@ -448,6 +451,34 @@ def top_tcl(plan):
     for x1, y1, x2, y2 in strips:
         box = " ".join(str(round(value * 1000)) for value in (x1, y1, x2, y2))
         lines.append(f"[odb::dbBlockage_create $block {box}] setSoft")
+    lines.append("")
+    lines.append("# CLOCK ROOT")
+    lines.append("# The six test clock muxes stand in one row beside the clock pins, so that a")
+    lines.append("# group's functional and shift clocks share all of its tree below the root.")
+    root_x = snap_up(x_pair + ROOT_OFFSET, SITE_WIDTH)
+    root_y = y_core + ROOT_ROW * ROW_HEIGHT
+    lines.append(f"set root_x {round(root_x * 1000)}")
+    lines.append(f"set root_y {round(root_y * 1000)}")
+    lines.append("set muxes {}")
+    lines.append("foreach inst [$block getInsts] {")
+    lines.append("  if {[string match u_clock_root*u_cell [$inst getName]] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {")
+    lines.append("    lappend muxes $inst")
+    lines.append("  }")
+    lines.append("}")
+    lines.append(f"if {{[llength $muxes] != {PAIRS + 2}}} {{")
+    lines.append(f"  utl::error FLW 940 \"found [llength $muxes] clock root muxes, not {PAIRS + 2}\"")
+    lines.append("}")
+    lines.append("foreach row [$block getRows] {")
+    lines.append("  if {[lindex [$row getOrigin] 1] == $root_y} {")
+    lines.append("    set root_orient [$row getOrient]")
+    lines.append("  }")
+    lines.append("}")
+    lines.append("foreach mux [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $muxes] {")
+    lines.append("  $mux setOrient $root_orient")
+    lines.append("  $mux setLocation $root_x $root_y")
+    lines.append("  $mux setPlacementStatus FIRM")
+    lines.append(f"  set root_x [expr {{$root_x + [[$mux getMaster] getWidth] + {round(ROOT_GAP * 1000)}}}]")
+    lines.append("}")
     return "\n".join(lines) + "\n"
 
 
@@ -466,14 +497,15 @@ def top_pins(plan):
             lines.append(f"set_io_pin_constraint -region left:{low:.1f}-{high:.1f} -group -order -pin_names {{{' '.join(names)}}}")
     lines.append("")
     lines.append("# SOUTH EDGE")
-    lines.append("# The sample clock at the southwest corner, the scan clocks beside it, then the")
-    lines.append("# other test inputs. Register port, scan outputs and the register clock lie")
-    lines.append("# under the top column.")
+    lines.append("# Both functional clocks at the southwest corner, the scan clocks beside them,")
+    lines.append("# then the other test inputs. Register port and scan outputs lie under the")
+    lines.append("# top column.")
     lines.append(f"place_pin -pin_name clk_sample -layer Metal2 -location {{{margin + 5.28:.3f} 0}} -pin_size {{0.4 0.5}} -force_to_die_boundary")
+    lines.append(f"place_pin -pin_name clk_reg -layer Metal2 -location {{{margin + 2.4:.3f} 0}} -pin_size {{0.4 0.5}} -force_to_die_boundary")
     west_end = margin + WEST_STRIP + 200
     lines.append(f"set_io_pin_constraint -region bottom:{margin + 8:.1f}-{margin + 40:.1f} -group -order -pin_names {{scan_clk[0] scan_clk[1] scan_clk[2] scan_clk[3] scan_clk[4]}}")
     lines.append(f"set_io_pin_constraint -region bottom:{margin + 40:.1f}-{west_end:.1f} -pin_names {{test_mode scan_en sample_rst_n scan_in*}}")
-    lines.append(f"set_io_pin_constraint -region bottom:{x_sram:.1f}-{width - margin - 20:.1f} -pin_names {{reg_* clk_reg scan_out*}}")
+    lines.append(f"set_io_pin_constraint -region bottom:{x_sram:.1f}-{width - margin - 20:.1f} -pin_names {{reg_* scan_out*}}")
     lines.append("")
     lines.append("# EAST EDGE")
     stream = [f"m_axis_tdata[{bit}]" for bit in range(64)] + ["m_axis_tvalid", "m_axis_tready"]

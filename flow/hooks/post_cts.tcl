@@ -5,6 +5,12 @@ source $::env(FLOW_DIR)/clock_root.tcl
 source $::env(FLOW_DIR)/sram_clock_tap.tcl
 detailed_placement
 
+# The repair that follows must neither clone nor resize the test clock muxes,
+# whose branches the padding has just balanced.
+foreach mux $muxes {
+  $mux setDoNotTouch 1
+}
+
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean clock arrival at the flops, which only the
 # built tree gives, so the level's constraints are read again before repair.
