@@ -3,7 +3,7 @@
 # partition cuts its flops into horizontal bands, one chain each, and every
 # band is walked west to east in columns that turn at each end. At the top,
 # chain c = 5p + j leaves u_pair<p> at scan_out[j] and ends in a tail of top
-# flops taken from the band beside that partition.
+# flops from the band beside that partition.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
@@ -59,6 +59,31 @@ proc cut_bands {flops count} {
     lappend bands [lrange $sorted $first $last]
   }
   return $bands
+}
+
+# The clock root mux, or the port, that a clock net comes from through clock
+# gates and buffers.
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : "nothing"}]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match {sg13g2_[bi][un][fv]_*} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return "nothing"
 }
 
 proc output_net {flop} {
@@ -135,12 +160,36 @@ if {[llength $pairs] == 0} {
   }
 } else {
   # TOP
+  # A tail keeps to one clock domain, since the flow repairs no hold between
+  # clk_reg and clk_sample flops, which shift together on group 0. The last
+  # tail of each partition takes the register file's flops, the others the
+  # sample flops.
+  set register_flops {}
+  set sample_flops {}
+  foreach flop $flops {
+    set source [clock_source [[$flop findITerm CLK] getNet]]
+    if {[string match *u_reg_mux* $source]} {
+      lappend register_flops $flop
+    } elseif {[string match *g_group* $source]} {
+      lappend sample_flops $flop
+    } else {
+      utl::error FLW 906 "[$flop getName] is clocked from $source, not from a clock root mux"
+    }
+  }
+  if {[llength $register_flops] == 0 || [llength $sample_flops] == 0} {
+    utl::error FLW 904 "[llength $register_flops] register and [llength $sample_flops] sample scan flops at the top"
+  }
+  utl::info FLW 905 "[llength $register_flops] register and [llength $sample_flops] sample scan flops at the top"
+
   set per_pair [expr {$chains / [llength $pairs]}]
+  set register_groups [cut_bands $register_flops [llength $pairs]]
   set pair_index 0
-  foreach group [cut_bands $flops [llength $pairs]] {
+  foreach group [cut_bands $sample_flops [llength $pairs]] {
     set pair [lindex $pairs $pair_index]
     set tail 0
-    foreach band [cut_bands $group $per_pair] {
+    set bands [cut_bands $group [expr {$per_pair - 1}]]
+    lappend bands [lindex $register_groups $pair_index]
+    foreach band $bands {
       set chain [expr {$pair_index * $per_pair + $tail}]
       set exit [$pair findITerm "scan_out\[$tail\]"]
       set head [$exit getNet]
