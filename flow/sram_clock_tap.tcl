@@ -257,12 +257,13 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     }
 
     # The SRAM's arrival through the tap is guessed at 0.12 ns for the tap
-    # and 0.35 ns/mm of buffered wire, at the slow corner. Candidates that
+    # and 0.55 ns/mm of buffered wire, at the slow corner, as the top's 4 mm
+    # taps measured. Candidates that
     # should meet the aim come first, the latest of them first, and then
     # the others, the earliest first.
     set box [$driver getBBox]
     set distance [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / 1000.0}]
-    set guess [expr {[lindex $sense 1] + 0.12 + 0.35 * $distance / 1000.0}]
+    set guess [expr {[lindex $sense 1] + 0.12 + 0.55 * $distance / 1000.0}]
     set order [expr {$guess <= $latest ? $guess : -$guess}]
     lappend candidates [list $order $net [expr {[lindex $sense 0] eq "f"}] $distance]
   }
@@ -280,7 +281,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     if {![llength $best] || $score > [lindex $best 0]} {
       set best [list $score $net $inverted $found]
     }
-    if {$score >= 0 || [incr tried] >= 20} {
+    if {$score >= 0 || [incr tried] >= 40} {
       break
     }
   }

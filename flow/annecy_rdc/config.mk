@@ -47,6 +47,13 @@ export SCAN_CHAINS                   = 20
 export TNS_END_PERCENT               = 100
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/hooks/port_buffers.tcl
 
+# REPAIR MARGINS
+# Extracted wires load the long crossing nets to the configuration slices and
+# the partitions' read buses well above the placement estimate, so repair
+# aims that far below the capacitance and slew limits.
+export CAP_MARGIN  = 40
+export SLEW_MARGIN = 15
+
 # CLOCK TREE AND REPAIR
 # The kit's fanout limit of 8 binds the tree's leaves too. The tree builder's
 # own options come from the tools' settings.
@@ -65,12 +72,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
 export FLOW_SDC               = $(LEVEL_SDC)
 export HOLD_SLACK_MARGIN      = 0.1
+# The longest crossings to the configuration slices read about 0.1 ns slower
+# at sign-off than in the flow.
+export SETUP_SLACK_MARGIN     = 0.15
 # The partition's own clock latency, to which each partition's clock is padded
 export BLOCK_CLOCK_REPORT     = $(FLOW_BUILD)/rdc_pair/clock_latency.rpt
-# The top's flops come 1 ns after the earliest the tree allows, so that the
-# deskew SRAMs at the column's north end can be clocked from the root's
-# buffers ahead of them; the insertion keeps about 0.6 ns to its limit.
-export CLOCK_ROOT_LEAD        = 1.0
+# The top's flops come 1.3 ns after the earliest the tree allows, so that the
+# deskew SRAMs at the column's north end, 4 mm of wire from the root, can be
+# clocked from the root's buffers ahead of them. At 1.0 ns the north row
+# reached 0.62 ns of advance, and the flat insertion kept 0.5 ns to its limit.
+export CLOCK_ROOT_LEAD        = 1.3
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
