@@ -35,6 +35,11 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in   = '0;
   logic [CHAINS-1:0] scan_out;
 
+  // FUNCTIONAL INPUTS
+  // In shift every flop takes its scan input, so the functional inputs change
+  // at random in every cycle and must leave the chains' contents alone.
+  logic [255:0] noise = '0;
+
   if (LEVEL == "rdc_pair") begin : g_pair
     rdc_pair dut (
       .clk            (scan_clk[1]),
@@ -43,55 +48,55 @@ module scan_shift_tb;
       .scan_en        (scan_en),
       .scan_in        (scan_in),
       .scan_out       (scan_out),
-      .adc_data       ('0),
-      .adc_valid      ('0),
+      .adc_data       (noise[11:0]),
+      .adc_valid      (noise[13:12]),
       .dec_bit        (),
       .dec_valid      (),
-      .cfg_enable     ('0),
-      .cfg_freeze     ('0),
-      .cfg_setting    ('0),
-      .cfg_select     ('0),
-      .cfg_clear      ('0),
-      .cfg_ratio      ('0),
-      .cfg_kp_shift   ('0),
-      .cfg_ki_shift   ('0),
-      .cfg_fir_shift  ('0),
-      .cfg_gain_shift ('0),
-      .cfg_pred_shift ('0),
+      .cfg_enable     (noise[15:14]),
+      .cfg_freeze     (noise[17:16]),
+      .cfg_setting    (noise[29:18]),
+      .cfg_select     (noise[31:30]),
+      .cfg_clear      (noise[33:32]),
+      .cfg_ratio      (noise[50:34]),
+      .cfg_kp_shift   (noise[54:51]),
+      .cfg_ki_shift   (noise[58:55]),
+      .cfg_fir_shift  (noise[62:59]),
+      .cfg_gain_shift (noise[66:63]),
+      .cfg_pred_shift (noise[70:67]),
       .sts_lol        (),
       .sts_load_error (),
       .sts_live_valid (),
       .sts_busy       (),
       .sts_active     (),
-      .mem_req        (1'b0),
-      .mem_we         (1'b0),
-      .mem_addr       ('0),
-      .mem_wdata      ('0),
+      .mem_req        (noise[71]),
+      .mem_we         (noise[72]),
+      .mem_addr       (noise[82:73]),
+      .mem_wdata      (noise[146:83]),
       .mem_ack        (),
       .mem_err        (),
       .mem_rdata      (),
-      .bist_en        (1'b0),
-      .bist_men       (1'b0),
-      .bist_wen       (1'b0),
-      .bist_ren       (1'b0),
-      .bist_addr      ('0),
-      .bist_pattern   ('0),
-      .bist_clear     (1'b0),
-      .bist_sig_sel   ('0),
+      .bist_en        (noise[147]),
+      .bist_men       (noise[148]),
+      .bist_wen       (noise[149]),
+      .bist_ren       (noise[150]),
+      .bist_addr      (noise[158:151]),
+      .bist_pattern   (noise[165:159]),
+      .bist_clear     (noise[166]),
+      .bist_sig_sel   (noise[168:167]),
       .bist_fail      (),
       .bist_sig       ()
     );
   end else begin : g_top
     annecy_rdc dut (
-      .adc_data      ('0),
-      .adc_valid     ('0),
+      .adc_data      (noise[47:0]),
+      .adc_valid     (noise[55:48]),
       .m_axis_tdata  (),
       .m_axis_tvalid (),
-      .m_axis_tready (1'b0),
-      .reg_req       (1'b0),
-      .reg_we        (1'b0),
-      .reg_addr      ('0),
-      .reg_wdata     ('0),
+      .m_axis_tready (noise[56]),
+      .reg_req       (noise[57]),
+      .reg_we        (noise[58]),
+      .reg_addr      (noise[70:59]),
+      .reg_wdata     (noise[102:71]),
       .reg_ack       (),
       .reg_rdata     (),
       .clk_sample    (1'b0),
@@ -146,6 +151,9 @@ module scan_shift_tb;
       seen[cycle]   = scan_out;
       driven[cycle] = stimulus(cycle);
       scan_in       = driven[cycle];
+      for (int word = 0; word < 8; word++) begin
+        noise[32 * word +: 32] = $urandom;
+      end
       #(PERIOD);
     end
 

@@ -54,12 +54,18 @@ set_output_delay {*}$register_timing -min 0.0 $register_outputs
 # clk_reg and clk_sample are asynchronous. Every path between them is a
 # handshake request or acknowledge into a two-flop synchronizer, or data held
 # until that handshake completes, which is at least one period of the faster
-# clock later. Each is bounded by the sample period, and hold between
-# unrelated edges is not checked.
+# clock later. Each is bounded by the sample period.
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_sample]
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_sample]
-set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_reg]
+
+# A functional mode checks no hold between the unrelated edges. The flow
+# keeps it checked on the edges that the two clocks share, because in test
+# mode both trees carry scan_clk[0], and capture then times these paths and
+# the chain steps between the two domains as paths of one clock.
+if {[info exists scan_enable_held]} {
+  set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_sample]
+  set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_reg]
+}
 
 # RESETS, SOUTH EDGE
 # Both resets are asynchronous and are released by two-flop synchronizers,
@@ -87,14 +93,15 @@ set_output_delay {*}$register_timing -min 0.0 -add_delay $scan_outputs
 # periods (20 ns) with hold at the launch edge. Its paths to the register
 # file would otherwise take the one-period bound of the clock crossings, so
 # they get one period of clk_reg, 13.333 ns, which is shorter than the shift
-# period already. Each signed-off mode holds scan_en by case analysis and
-# names the value before it reads this file.
+# period already, and hold at the launch edge as a single-cycle path. Each
+# signed-off mode holds scan_en by case analysis and names the value before
+# it reads this file.
 set_input_delay {*}$sample_timing -max 5.0 [get_ports scan_en]
 set_input_delay {*}$sample_timing -min 0.0 [get_ports scan_en]
 if {[info exists scan_enable_held]} {
   set_case_analysis $scan_enable_held [get_ports scan_en]
 } else {
-  set_multicycle_path 3 -setup -from [get_ports scan_en]
-  set_multicycle_path 2 -hold -from [get_ports scan_en]
+  set_multicycle_path 3 -setup -from [get_ports scan_en] -to [get_clocks clk_sample]
+  set_multicycle_path 2 -hold -from [get_ports scan_en] -to [get_clocks clk_sample]
   set_max_delay 13.333 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
 }

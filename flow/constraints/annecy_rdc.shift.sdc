@@ -17,5 +17,27 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# RESETS
+# The tester holds both resets released through every shift, since a reset
+# would clear the chains' contents. Resets are applied in capture, where one
+# clock serves all groups and their paths are timed.
+set_case_analysis 1 [get_ports {sample_rst_n reg_rst_n}]
+
 set group_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
+
+# SCAN INPUTS
+# The tester drives the scan inputs against scan_clk[0] at its pin. Group 1
+# takes them 4 ns later at the pin, and some 4 ns further down its tree, so
+# the first flop of a partition's chain keeps that time for its wire.
+set scan_input_timing {-clock scan_clk0}
 source [file join [file dirname [info script]] annecy_rdc.test.sdc]
+
+# FUNCTIONAL PINS OF THE PARTITIONS
+# In shift every flop takes its scan input, so the partitions' functional pins
+# carry nothing that shift uses. Their inputs reach only unselected D pins,
+# SRAM pins and the enables of clock gates that scan_en holds open, and their
+# outputs only unselected D pins of the top's flops. The scan shift
+# simulation drives the functional ports at random in every cycle, while the
+# partitions' outputs follow their random chain contents, and reads every
+# chain intact.
+set_false_path -through [get_pins {u_pair*/adc_* u_pair*/cfg_* u_pair*/mem_* u_pair*/bist_* u_pair*/sts_* u_pair*/dec_*}]

@@ -11,18 +11,10 @@ set_load 0.020 [get_ports {m_axis_tdata[*] m_axis_tvalid}]
 
 # CLOCK ARRIVALS
 # The tester times each port against the scan clock of the group that takes
-# it. Group 0, with the register file, counts from the mean arrival at the
-# top's flops. A partition's group clocks nothing else, so it counts from the
-# partition's clk pin, where the partition's views start.
-set group_timing [list [at_mean_arrival [lindex $group_clocks 0]]]
-for {set group 1} {$group < 5} {incr group} {
-  foreach partition [get_cells -hierarchical -filter "ref_name == rdc_pair"] {
-    regexp {(\d+)} [get_full_name $partition] -> pair
-    if {$pair == $group - 1} {
-      set pin [get_pins -of_objects $partition -filter "direction == input && name == clk"]
-    }
-  }
-  lappend group_timing [list -clock [lindex $group_clocks $group] -reference_pin $pin]
+# it, from the mean arrival at that group's flops.
+set group_timing {}
+foreach clock $group_clocks {
+  lappend group_timing [at_mean_arrival $clock]
 }
 
 # SAMPLES, WEST EDGE
@@ -56,27 +48,22 @@ set_output_delay {*}$outside -min 0.0 $register_outputs
 
 # RESETS, SOUTH EDGE
 # In test mode the reset synchronizers are bypassed, so the tester drives
-# both resets as inputs of the groups that they clear: reg_rst_n the register
-# file on group 0, sample_rst_n the top's sample flops and all partitions.
-# Where one clock serves every group, its delay against group 0 covers all.
+# both resets as inputs of the groups that they clear. They change only in
+# capture, where one clock serves every group, so group 0's timing covers all.
 set resets [get_ports {sample_rst_n reg_rst_n}]
 set_input_delay {*}[lindex $group_timing 0] -max 5.0 $resets
 set_input_delay {*}[lindex $group_timing 0] -min 0.0 $resets
-for {set group 1} {$group < 5} {incr group} {
-  if {[lindex $group_clocks $group] eq [lindex $group_clocks 0]} continue
-  set outside [lindex $group_timing $group]
-  set_input_delay {*}$outside -max 5.0 -add_delay [get_ports sample_rst_n]
-  set_input_delay {*}$outside -min 0.0 -add_delay [get_ports sample_rst_n]
-}
 
 # SCAN PORTS, SOUTH EDGE
 # Chain c = 5p + j starts in partition p and ends in a tail of the top's
-# flops.
-for {set chain 0} {$chain < 20} {incr chain} {
-  set outside [lindex $group_timing [expr {$chain / 5 + 1}]]
-  set_input_delay {*}$outside -max 5.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-}
+# flops. The tester drives every scan input once a period (scan_input_timing
+# of the mode, group 0's mean arrival by default), and partition p takes it
+# on group p + 1.
 set outside [lindex $group_timing 0]
+if {![info exists scan_input_timing]} {
+  set scan_input_timing $outside
+}
+set_input_delay {*}$scan_input_timing -max 3.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_input_timing -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
