@@ -39,4 +39,5 @@ sim-bad-cases:
 	! scripts/loop_latency.sh --edit tests/cases/sim/loop_two_cycles_late.sed
 	! $(SCAN_SHIFT) rdc_pair --edit tests/cases/sim/swap_scan_out.sed
 	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_stuck_bit.sed
+	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_address_alias.sed
 	! $(EQUIVALENCE) annecy_rdc --edit tests/cases/sim/wrong_id.sed
