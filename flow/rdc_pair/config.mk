@@ -60,6 +60,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/hooks/post_cts.tcl
 export FLOW_SDC               = $(LEVEL_SDC)
 export HOLD_SLACK_MARGIN      = 0.1
+# Setup repair took out the buffers behind two sample inputs, which every
+# switching port must keep.
+export SKIP_BUFFER_REMOVAL    = 1
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
