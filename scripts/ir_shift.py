@@ -323,7 +323,7 @@ def judge(out):
         print(f"FIGURE shift_power_own_mw_{level} {own_w * 1e3:.2f}")
     for net, (drop, row) in drops.items():
         print(f"FIGURE ir_shift_pct_{level}_{net} {100 * drop / volts:.3f}")
-        print(f"FIGURE ir_shift_mv_{level}_{net} {1e3 * drop:.2f}   at {row['Instance']} "
+        print(f"FIGURE ir_shift_mv_{level}_{net} {1e3 * drop:.2f}   at {row['Instance'].replace(chr(92), '')} "
               f"({float(row['X location']):g}, {float(row['Y location']):g})")
     figure = max(100 * drop / volts for drop, _ in drops.values())
     print(f"FIGURE ir_shift_pct_{level} {figure:.3f}")
