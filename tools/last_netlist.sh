@@ -1,7 +1,7 @@
 #!/bin/bash
-# Prints the path of a level's last layout netlist: the final stage's own, or
-# one written into FOLDER from the furthest stage whose database is newer
-# than the one before it.
+# Prints the path of a level's last layout netlist: the ECO's or the final
+# stage's own, or one written into FOLDER from the furthest stage whose
+# database is newer than the one before it.
 #
 #   tools/last_netlist.sh LEVEL FOLDER
 set -u
@@ -24,6 +24,15 @@ done
 if [ -z "$stage" ]; then
   echo "$level has no placed stage" >&2
   exit 1
+fi
+
+# The ECO variant's final netlist, where it is newer than the base's final
+# database it started from.
+eco=$(dirname "$results")/eco
+if [ "$stage" = 6_final ] && [ -f "$eco/6_final.v" ] && [ "$eco/6_final.v" -nt "$results/6_final.odb" ]; then
+  echo "$level: netlist of the ECO" >&2
+  echo "$eco/6_final.v"
+  exit 0
 fi
 
 echo "$level: netlist of stage $stage" >&2
