@@ -244,8 +244,42 @@ top-counts:
 
 $(eval $(call layout,annecy_rdc,top,))
 
-# The top is laid around the partition's outline and views.
+# The top is laid around the partition's outline and views, and its GDS
+# holds the partition's.
 $(top_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/rdc_pair/floorplan.mk $(PAIR_ABSTRACT)/rdc_pair.lef
+$(top_RESULTS)/6_final.gds: $(pair_RESULTS)/6_final.gds
+
+# ECO
+# The routed top is repaired on sign-off's own extraction of it
+# (flow/eco.tcl), as a flow variant of its own, and that variant's layout is
+# the one that sign-off then reads.
+ECO_RESULTS    := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/eco
+ECO_EXTRACTION := $(FLOW_BUILD)/annecy_rdc/eco_extraction
+ECO_MARGINS    := ECO_CAP_MARGIN=15 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+
+.PHONY: top-eco
+top-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(top_RESULTS)/6_final.gds
+	signoff run signoff/annecy_rdc.toml --only parasitics -j $(NUM_CORES) --out $(ECO_EXTRACTION) \
+	  > $(FLOW_BUILD)/annecy_rdc/eco_extraction.log 2>&1 || { tail -20 $(FLOW_BUILD)/annecy_rdc/eco_extraction.log; exit 1; }
+	test -f $@ && test -f $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(top_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(top_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	$(call stage,annecy_rdc,eco,run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(ECO_MARGINS))
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
+	$(call stage,annecy_rdc,eco_gds,do-6_report do-gds FLOW_VARIANT=eco)
+	LEVEL_LEFS='$(TECH_LEF) $(CELL_LEF) $(LEFS_annecy_rdc)' LAYOUT_DEF=$(ECO_RESULTS)/6_final.def \
+	  LAYOUT_PICTURE=$(FLOW_BUILD)/annecy_rdc/6_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_DIR)/layout_picture.tcl > $(FLOW_BUILD)/annecy_rdc/6_eco_picture.log 2>&1
+	$(call hand_off,annecy_rdc,$(ECO_RESULTS)/6_final.def,final.def)
+	$(call hand_off,annecy_rdc,$@,final.gds)
 
 # CHECKS
 .PHONY: pair-check top-check pair-early top-early pair-flow-check top-flow-check
@@ -289,8 +323,10 @@ define flow_report
 	cd $(ROOT) && $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
 	  CHECK_STAGE=$$stage CHECK_REPORT=$(FLOW_BUILD)/$(1)/flow_checks.rpt \
 	  CHECK_SRAM_REPORT=$(FLOW_BUILD)/$(1)/sram_clock.rpt \
-	  CHECK_CLOCK_REPORT=$(FLOW_BUILD)/$(1)/clock_latency.rpt) > $(FLOW_BUILD)/$(1)/flow_checks.log 2>&1 || \
+	  CHECK_CLOCK_REPORT=$(FLOW_BUILD)/$(1)/clock_latency.new) > $(FLOW_BUILD)/$(1)/flow_checks.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD)/$(1)/flow_checks.log; exit 1; }
+	cmp -s $(FLOW_BUILD)/$(1)/clock_latency.new $(FLOW_BUILD)/$(1)/clock_latency.rpt || \
+	  mv $(FLOW_BUILD)/$(1)/clock_latency.new $(FLOW_BUILD)/$(1)/clock_latency.rpt
 endef
 
 define flow_check
@@ -303,9 +339,14 @@ define flow_check
 endef
 
 # The partition's own clock latency, to which the top pads each partition's
-# clock (flow/clock_root.tcl), comes from the same report.
-$(FLOW_BUILD)/rdc_pair/clock_latency.rpt: $(pair_RESULTS)/$(PAIR_VIEWS_FROM).odb
+# clock (flow/clock_root.tcl), comes from the same report, which is replaced
+# only when its content changes.
+$(FLOW_BUILD)/rdc_pair/clock_latency.stamp: $(pair_RESULTS)/$(PAIR_VIEWS_FROM).odb
 	$(call flow_report,rdc_pair)
+	touch $@
+
+$(FLOW_BUILD)/rdc_pair/clock_latency.rpt: $(FLOW_BUILD)/rdc_pair/clock_latency.stamp
+	@test -f $@
 
 $(top_RESULTS)/4_cts.odb: $(FLOW_BUILD)/rdc_pair/clock_latency.rpt
 
@@ -320,7 +361,7 @@ top-flow-check:
 # check on what it reached. A stage that fails ends the level's run, and the
 # checks still run on the stages before it.
 CI_STAGE_rdc_pair   := gds
-CI_STAGE_annecy_rdc := gds
+CI_STAGE_annecy_rdc := eco
 
 .PHONY: ci-flow
 ci-flow:
@@ -343,12 +384,16 @@ ci-flow:
 # project's own checks on the final layouts. It runs outside CI.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory pair-gds pair-views top-gds
+	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco
 	@failed=0; \
 	signoff run signoff/rdc_pair.toml -j $(NUM_CORES) || failed=1; \
 	signoff run signoff/annecy_rdc.toml -j $(NUM_CORES) || failed=1; \
-	$(MAKE) --no-print-directory own-checks sim-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks sim-checks ir-shift || failed=1; \
 	exit $$failed
 
 -include mk/sim.mk
 -include mk/checks.mk
+
+# The top's final layout is the ECO's.
+IR_SHIFT_RESULTS_annecy_rdc = $(ECO_RESULTS)
+-include mk/ir_shift.mk
