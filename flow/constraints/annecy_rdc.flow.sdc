@@ -70,9 +70,17 @@ if {[info exists scan_enable_held]} {
 # RESETS, SOUTH EDGE
 # Both resets are asynchronous and are released by two-flop synchronizers,
 # the top's own and each partition's, so their wires need a bound of one
-# sample period and no hold.
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports {sample_rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {sample_rst_n reg_rst_n}]
+# sample period, and a functional mode checks no hold on them. In capture the
+# tester drives them against group 0 like any other input, so the flow
+# repairs their hold against the mean arrival of the clock that takes them.
+set resets [get_ports {sample_rst_n reg_rst_n}]
+set_max_delay 6.666 -ignore_clock_latency -from $resets
+if {[info exists scan_enable_held]} {
+  set_false_path -hold -from $resets
+} else {
+  set_input_delay {*}$register_timing -min 0.0 [get_ports reg_rst_n]
+  set_input_delay {*}$sample_timing -min 0.0 [get_ports sample_rst_n]
+}
 
 # SCAN, SOUTH EDGE
 # Outside shift the chains carry functional values, and scan_in and scan_out
