@@ -397,6 +397,111 @@ plan and the change alone, and worked the cases below by hand.
        the column.
      - floorplan check's pin sides
 
+Top clocking and scan after run 12
+----------------------------------
+
+Run 12 left the top's shift and capture modes failing, and run 13 changed
+the clock root, the scan tails and the test-mode constraints (the clock
+root, scan and notes sections of the specification). A fresh review read
+the requirements, the plan and a note of the change alone, and worked the
+cases below by hand. Where a run then measured the case, the figure is
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C22
+     - With the register mux moved to the root, ``clk_reg``'s tree needs
+       2.6 mm more trunk. Padding sized from the old tree would put the
+       register flops about 1.1 ns after group 0's and leave 1.45 ns of
+       stagger.
+     - serious
+     - None needed: the padding is measured on the tree built from the new
+       place, after the tree step (1.29 ns below the mux before padding,
+       3.71 ns after, against group 0's 3.66 ns in run 13).
+     - flat stagger and port skew at both corners (``own-stagger``,
+       sign-off ``clocks``)
+   * - C23
+     - Capture times the ``clk_reg`` to ``clk_sample`` crossings as one clock
+       with about 3.9 ns of unshared tree on each side, so on-chip variation
+       and the spread of both trees could ask two delay cells an endpoint and
+       more than 2% of the top's cell area.
+     - serious
+     - The flow repairs that hold with the functional clocks on their shared
+       edges, and the hold cells' share is measured.
+     - ``own-hold-share`` (under 2%); sign-off capture hold
+   * - C24
+     - ``scan_en`` is held by case analysis in all four signed-off modes, so
+       its switch between shift and capture is timed only by the flow's
+       constraints, against the functional clocks, over three sample periods.
+     - serious
+     - Open. The tester must change ``scan_en`` at least one shift period
+       before the capture edge; the interface is to state it, and a signed-off
+       check of that switch against the scan clocks is missing.
+     - none yet
+   * - C25
+     - The partition's abstract carries no antenna gate area, so no net into
+       a partition is checked for antennas by the router, and an ECO's
+       rerouted net can break the rule unseen.
+     - serious
+     - The ECO puts a diode beside each partition input whose net it routes
+       again. Sign-off reads the partition's layout and checks every net.
+     - sign-off ``antenna`` on the whole die (run 13: one net at 226 against
+       200 before the diodes, none after)
+   * - C26
+     - Whether the 1.3 ns lead is inside the 5.1 ns insertion is not stated;
+       if it came on top, insertion would reach 5.3 ns.
+     - minor
+     - The insertion is measured from the ``clk_sample`` pin with the lead in
+       it.
+     - ``own-clock-tree`` at both corners
+   * - C27
+     - The five groups share no clock path, so 5% of derate on each side takes
+       about 0.4 ns of the 1 ns spread the stagger allows.
+     - minor
+     - The stagger check reads arrivals with the 5% derates.
+     - ``own-stagger``
+   * - C28
+     - The register port's budgets, counted from the mean arrival, hide the
+       2.4 ns of padding that ``clk_reg``'s tree now has.
+     - minor
+     - None: port budgets count from the mean arrival by the sign-off's rule,
+       and the padding is stated in the specification.
+     - sign-off ``sdc`` and ``slack`` on the register port
+   * - C29
+     - The register tails hang on every partition, so chain 19 steps from
+       ``u_pair3`` (16 ns) to the south register file (20 ns) within 4 ns
+       over about 1.7 mm.
+     - minor
+     - None needed at 1.2 ns of estimated slack; the step is timed in shift.
+     - sign-off shift setup and hold
+   * - C30
+     - The SRAMs' enables come from shift data, so the macros make random
+       accesses during shift, and their clocks lead group 0 by up to 1.3 ns.
+     - minor
+     - Open for the enables; the macros' pulse width and timing in shift
+       are checked, and the shift workload's IR drop counts their activity.
+     - sign-off shift ``slack`` (pulse width); ``ir-shift``
+   * - C31
+     - The shift simulation must not drive ``test_mode``, ``scan_en`` or the
+       resets at random.
+     - minor
+     - It drives only the functional ports at random.
+     - ``tb/scan_shift_tb.sv``
+   * - C32
+     - Each partition's group holds 5,020 of the 23,615 scan flops (21.3%),
+       more than a fifth.
+     - minor
+     - None: the requirements fix the groups as the top and each partition,
+       and the partitions are larger than the top. Listed as a deviation.
+     - chain counts of the floorplan check
+
 Found in verification
 ---------------------
 

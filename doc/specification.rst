@@ -2538,7 +2538,7 @@ first global placement, the chains are stitched by location.
 
 This gives 5 x 1004 flops in each partition. Of the top's 3535 flops, 2918
 are in the sample domain and 617 in the register domain, so the tails hold
-182 or 183 and 154 or 155 flops, and the chains 1154 to 1187, within 3% of
+182 or 183 and 154 or 155 flops, and the chains 1158 to 1187, within 2.5% of
 each other. Buffers and inverter pairs that
 placement puts on a chain are allowed.
 
