@@ -1,15 +1,15 @@
 name,figure,value
 rdc_pair,bench_throughput_msps,1200.1
-rdc_pair,cell_area_um2,765945
+rdc_pair,cell_area_um2,765887
 rdc_pair,core_area_um2,1.23512e+06
 rdc_pair,die_area_um2,1.2398e+06
 rdc_pair,excepted_endpoints,8
 rdc_pair,exceptions,9
-rdc_pair,hold_slack_ns,0.095505
+rdc_pair,hold_slack_ns,0.098555
 rdc_pair,max_delays_ns,6.666
 rdc_pair,period_ns,6.666
-rdc_pair,power_mw,63.4883
-rdc_pair,setup_slack_ns,0.207069
-rdc_pair,synth_cells,47287
+rdc_pair,power_mw,63.0676
+rdc_pair,setup_slack_ns,0.41494
+rdc_pair,synth_cells,47448
 rdc_pair,timed_endpoints,42954
-rdc_pair,wire_length_um,2.45787e+06
+rdc_pair,wire_length_um,2.37843e+06
