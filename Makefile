@@ -255,7 +255,6 @@ $(top_RESULTS)/6_final.gds: $(pair_RESULTS)/6_final.gds
 # the one that sign-off then reads.
 ECO_RESULTS    := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/eco
 ECO_EXTRACTION := $(FLOW_BUILD)/annecy_rdc/eco_extraction
-ECO_MARGINS    := ECO_CAP_MARGIN=15 ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
 
 .PHONY: top-eco
 top-eco: $(ECO_RESULTS)/6_final.gds
@@ -270,7 +269,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef f
 	cp $(top_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(top_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
 	$(call stage,annecy_rdc,eco,run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef $(ECO_MARGINS))
+	  ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef)
 	test -f $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds

@@ -17,15 +17,8 @@ proc eco_report {title} {
   report_check_types -max_capacitance -max_slew -violators
 }
 report_parasitic_annotation
-eco_report before
+eco_report "before"
 
-# STATE BEFORE
-# Cells keep their places unless the repair adds or resizes them, and only
-# the nets whose pins change or move are routed again.
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
-}
 proc net_pins {net} {
   set pins {}
   foreach pin [$net getITerms] {
@@ -33,138 +26,134 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set wired {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set wired [$net getName] [net_pins $net]
-}
-
-# REPAIR
-remove_fillers
-global_route -start_incremental
-repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# PLACEMENT
-# Unchanged cells are locked while the new and resized ones are legalized.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    continue
-  }
-  lassign [dict get $placed $name] master location status
-  if {[$inst getMaster] eq $master && $status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    lappend moved $name
-    continue
-  }
-  lassign [dict get $placed $name] master location status
-  if {[$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[$inst getMaster] ne $master || [$inst getLocation] ne $location} {
-    lappend moved $name
-  }
-}
-check_placement -verbose
-
-# ROUTING
-# Old wires go on every net that touches a new, resized or moved cell or has
-# other pins now.
-set touched {}
-foreach name $moved {
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $wired $name] || [dict get $wired $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-# ANTENNA DIODES
-# The partition's abstract has no gate area, so a net into a partition's
-# input that is routed again can break the antenna rule unseen. Each such net
-# gets a diode beside the pin, placed among locked neighbours.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes {}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach pin [$net getITerms] {
-    set master [[$pin getInst] getMaster]
-    if {[$master isBlock] && [$pin isInputSignal] && ![string match RM_IHPSG13_* [$master getName]]} {
-      set box [$pin getBBox]
-      set diode [odb::dbInst_create $block $diode_master "eco_antenna_diode_[llength $diodes]"]
-      $diode setLocation [$box xMin] [$box yMin]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
-      lappend diodes $diode
-    }
-  }
-}
-if {[llength $diodes]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ECO [llength $moved] cells placed anew, [llength $diodes] diodes at partition inputs, [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-detailed_route {*}$route_args
-if {[check_antennas]} {
-  repair_antennas
+
+# ROUND
+# Cells keep their places unless the repair adds or resizes them, and only
+# the nets whose pins change or move are routed again. Returns the count of
+# touched nets.
+proc eco_round {round} {
+  global block route_args
+
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set wired {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set wired [$net getName] [net_pins $net]
+    }
+  }
+
+  # REPAIR
+  # New wires are estimated, and read about a sixth heavier once extracted.
+  remove_fillers
+  global_route -start_incremental
+  repair_design -cap_margin 20 -slew_margin 10
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.05
+
+  # PLACEMENT
+  # Unchanged cells are locked while the new and resized ones are legalized.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      lassign [dict get $placed $name] master location status
+      if {[$inst getMaster] eq $master && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      lappend moved $name
+      continue
+    }
+    lassign [dict get $placed $name] master location status
+    if {[$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getMaster] ne $master || [$inst getLocation] ne $location} {
+      lappend moved $name
+    }
+  }
+  check_placement -verbose
+
+  # ROUTING
+  # Old wires go on every net that touches a new, resized or moved cell or
+  # has other pins now.
+  set touched {}
+  foreach name $moved {
+    foreach pin [[$block findInst $name] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $wired $name] || [dict get $wired $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO round $round: [llength $moved] cells placed anew, [dict size $touched] nets touched, $destroyed wires removed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
   detailed_route {*}$route_args
+
+  # The partition's abstract gives its inputs' gate area, but sign-off,
+  # which reads the partition's own layout, counted one rerouted net into a
+  # partition at 226 where the router saw it under 200. Antennas are
+  # repaired with a margin for that.
+  if {[repair_antennas -ratio_margin 20]} {
+    detailed_route {*}$route_args
+  }
+  if {[file size $::env(REPORTS_DIR)/eco_drc.rpt] > 0} {
+    utl::error FLW 950 "the router left violations in $::env(REPORTS_DIR)/eco_drc.rpt"
+  }
+  return [dict size $touched]
 }
+
+# ROUNDS
+# The first round repairs on sign-off's parasitics. Antenna repair can then
+# move a long net to other layers, so the routed result is extracted with
+# the kit's rules and a second round repairs what that shows.
+# The timer takes extracted wires only from a SPEF file.
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco_extracted.spef
+  read_spef $::env(RESULTS_DIR)/6_eco_extracted.spef
+}
+define_process_corner -ext_model_index 0 X
+
+eco_round 1
+eco_extract
+eco_report "after round 1, extracted with nominal wires"
+eco_round 2
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {[file size $::env(REPORTS_DIR)/eco_drc.rpt] > 0} {
-  utl::error FLW 950 "the router left violations in $::env(REPORTS_DIR)/eco_drc.rpt"
-}
 
 # FINISH
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-estimate_parasitics -global_routing
-eco_report "after, on estimated wires"
+eco_extract
+eco_report "after round 2, extracted with nominal wires"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
