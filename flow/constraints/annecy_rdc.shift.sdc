@@ -37,9 +37,12 @@ source [file join [file dirname [info script]] annecy_rdc.test.sdc]
 # carry nothing that shift uses. Their inputs reach only unselected D pins,
 # SRAM pins and the enables of clock gates that scan_en holds open, and their
 # outputs only unselected D pins of the top's flops. Their paths between the
-# groups keep the bound of a crossing, and no hold. The scan shift simulation
+# groups keep a bound of one sample period, with the clocks' latency, and no
+# hold. Without the latency a partition's output would carry its own tree's
+# 2 ns in the data. The scan shift simulation
 # drives the functional ports at random in every cycle, while the partitions'
 # outputs follow their random chain contents, and reads every chain intact.
 set functional_pins [get_pins {u_pair*/adc_* u_pair*/cfg_* u_pair*/mem_* u_pair*/bist_* u_pair*/sts_* u_pair*/dec_*}]
-set_max_delay 6.666 -ignore_clock_latency -through $functional_pins
+set_max_delay 6.666 -to [get_pins -filter "direction == input" $functional_pins]
+set_max_delay 6.666 -through [get_pins -filter "direction == output" $functional_pins] -to [all_registers -data_pins]
 set_false_path -hold -through $functional_pins
