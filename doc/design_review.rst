@@ -234,10 +234,9 @@ are listed in ``signoff/pending`` or in the README's open items.
        ``clk_reg`` to ``clk_sample`` flops, which shift mode sees as a hold
        risk.
      - serious
-     - Cut the tails by domain (four ``clk_reg`` tails and sixteen sample
-       tails). Open.
-     - floorplan check's chain rules (domain purity to add); shift-mode
-       hold at sign-off
+     - Cut the tails by domain: four ``clk_reg`` tails of 154 or 155 flops
+       and sixteen sample tails of 182 or 183 (run 13).
+     - ``own-chains`` (tails in one domain); shift-mode hold at sign-off
    * - C3
      - The aligner's all-found decision reaches every track's read pointer
        across 1.5 mm of the top column in one cycle.
@@ -485,8 +484,10 @@ given.
      - The SRAMs' enables come from shift data, so the macros make random
        accesses during shift, and their clocks lead group 0 by up to 1.3 ns.
      - minor
-     - Open for the enables; the macros' pulse width and timing in shift
-       are checked, and the shift workload's IR drop counts their activity.
+     - None for the enables: the SRAMs' contents are of no use after
+       shift, and BIST runs only in functional mode. The macros' pulse
+       width and timing in shift are checked, and the shift workload's IR
+       drop counts their activity.
      - sign-off shift ``slack`` (pulse width); ``ir-shift``
    * - C31
      - The shift simulation must not drive ``test_mode``, ``scan_en`` or the

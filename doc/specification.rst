@@ -1611,9 +1611,17 @@ functional mode.
 
 Port budgets count from the mean clock arrival at the level's own flops, so
 that they follow the clock tree once it is built. The flow must therefore read
-its file again between the clock tree and timing repair. In the top's test modes, a partition's
-shift group clocks no flop of the top, and its ports count from the
-partition's ``clk`` pin, where the partition's views start.
+its file again between the clock tree and timing repair. In the top's test
+modes a partition's shift group clocks no flop of the top, so a budget
+against it counts from the bare clock, since sign-off's mean leaves the
+partitions' views out.
+
+In function the crossings between ``clk_reg`` and ``clk_sample`` and the
+resets keep a bound and no hold. The flow's file keeps hold checked on
+both, against the edges that the two clocks share and against the mean
+arrival of the clock that takes each reset, because capture times them as
+paths of one clock. The modes name their value of ``scan_en`` first, and
+the flow's file then puts the functional mode's hold exceptions in place.
 
 Modes
 ~~~~~
@@ -1655,13 +1663,28 @@ end in the top's tails, which shift on group 0 at 20 ns, 4 to 16 ns after the
 partition's edge. That crossing has at least 4 ns of hold margin by
 construction.
 
+Shift also holds both resets released, since the tester applies them only
+in capture, and bounds the paths through the partitions' functional pins as
+crossings (6.666 ns, no hold). With ``scan_en`` at 1 every flop takes its
+scan input, so those pins reach only unselected D pins, SRAM pins and
+clock gates held open, and no flop of shift reads them. The scan shift
+simulation drives the functional ports at random in every cycle, while the
+partitions' outputs follow their random chain contents, and reads every
+chain intact. Without that bound, shift failed setup by 2.33 ns on
+configuration pins that group 1 takes 4 ns after group 0 launches them, and
+hold by 3.48 ns at the partitions' sample pins (run 13).
+
 Top port budgets
 ~~~~~~~~~~~~~~~~
 
 The functional budgets are the specification's. In test modes the tester
 drives and strobes the functional ports with the same budgets, against the
-scan clock of the group that takes them, and the scan ports and resets at a
-quarter of the shift period. Outside test mode the scan ports are timed like
+scan clock of the group that takes them, and ``scan_out`` and the resets at
+a quarter of the shift period. In shift the scan inputs count from
+``scan_clk[0]`` at its pin, 0 to 3 ns, so that partition p takes them on
+group p + 1 at least 4 ns and a clock tree later. Counted from group 0's
+mean arrival, as in capture, they left the first flop of ``u_pair0``'s
+chains 1.42 ns short (run 13). Outside test mode the scan ports are timed like
 the samples, although nothing uses them, so that they need no exception. A
 chain may end on a flop of the register file, so ``scan_out`` is timed
 against both functional clocks.
@@ -1696,8 +1719,8 @@ against both functional clocks.
    * - scan, south
      - ``scan_in[c]``, ``scan_out``
      - ``clk_sample``, and ``clk_reg`` too for ``scan_out``
-     - group c / 5 + 1 in, group 0 out
-     - 3.0, test 5.0
+     - ``scan_clk[0]`` at the pin in shift, group 0 in capture; group 0 out
+     - 3.0
      - 3.0, test 5.0
    * - scan enable, south
      - ``scan_en``
@@ -1708,7 +1731,7 @@ against both functional clocks.
    * - resets, south
      - ``sample_rst_n``, ``reg_rst_n``
      - asynchronous
-     - every group that they clear
+     - held in shift, group 0 in capture
      - test 5.0
      -
 
@@ -2638,6 +2661,36 @@ tightest. About 800 nets cross it in the placement: ``u_pair0``'s buses to
 the logic between the rows, the deskew logic of tracks 0 to 3 and the
 register port. The global router counted 674 tracks on Metal2 to Metal5
 there and overflowed, and with TopMetal1 open it routed (run 11).
+
+ECO on the routed top
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own parasitics read the top's long crossings short: on the
+layout of run 13 sign-off found five functional endpoints up to 0.34 ns
+late and six nets up to 334 fF, where the flow saw positive slack and no
+net over 300 fF. The top's last stage (``make top-eco``) therefore takes the
+routed database to sign-off's own extraction (``signoff run --only
+parasitics``) and repairs on those parasitics at both corners
+(``flow/eco.tcl``):
+
+- capacitance and slew with margins of 20% and 10%, setup to +0.05 ns and
+  hold to +0.05 ns, with the flow's constraints,
+- only new and resized cells are legalized, among locked neighbours,
+- each net whose pins changed or moved loses its wires, and the touched
+  nets are routed again,
+- antennas are repaired with a margin of 20%, since sign-off, which reads
+  the partition's own layout, counted one rerouted net into a partition at
+  226 where the router saw it under the limit of 200,
+- the router must leave no violation.
+
+The antenna repair can move a long net to other layers, which once left a
+net into two partitions at 427 fF. So the routed result is extracted with
+the kit's rules and a second round repairs what that shows. Diodes put
+beside the partitions' pins instead landed 160 um away, for want of rows
+there, and loaded their nets past 300 fF.
+
+The result is a flow variant of its own (``eco``), whose final stage and GDS
+are what sign-off reads.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
