@@ -34,8 +34,8 @@ sdc = ["flow/constraints/annecy_rdc.bist.sdc"]
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
 # In test modes the tester drives and strobes the functional ports with their
 # functional budgets, against the scan clock of the group that takes them, the
-# scan inputs in shift against scan_clk[0] at its pin, and the other test pins
-# at a quarter of the shift period. Outside test modes the scan
+# scan inputs in shift against the group before the one that takes them, and
+# the other test pins at a quarter of the shift period. Outside test modes the scan
 # ports are timed like the samples, though nothing uses them.
 [[timing.port]]
 name = ["sample_rst_n", "reg_rst_n", "scan_out*"]
@@ -45,13 +45,7 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-against = "pin"
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["capture"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]

@@ -26,10 +26,12 @@ set_case_analysis 1 [get_ports {sample_rst_n reg_rst_n}]
 set group_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3 scan_clk4}
 
 # SCAN INPUTS
-# The tester drives the scan inputs against scan_clk[0] at its pin. Group 1
-# takes them 4 ns later at the pin, and some 4 ns further down its tree, so
-# the first flop of a partition's chain keeps that time for its wire.
-set scan_input_timing {-clock scan_clk0}
+# The tester drives the scan inputs of partition p against the group before
+# the one that takes them, groups 4, 1, 2 and 3, whose clocks reach no flop
+# of the top. Group p + 1 then takes them 4 ns later at the pins, and about
+# 4 ns further down its tree, so the first flop of the chain keeps that time
+# for its wire, and hold keeps 16 ns.
+set scan_input_groups {4 1 2 3}
 source [file join [file dirname [info script]] annecy_rdc.test.sdc]
 
 # FUNCTIONAL PINS OF THE PARTITIONS

@@ -56,14 +56,17 @@ set_input_delay {*}[lindex $group_timing 0] -min 0.0 $resets
 
 # SCAN PORTS, SOUTH EDGE
 # Chain c = 5p + j starts in partition p and ends in a tail of the top's
-# flops. The tester drives every scan input once a period (scan_input_timing
-# of the mode, group 0's mean arrival by default), and partition p takes it
-# on group p + 1.
-set outside [lindex $group_timing 0]
-if {![info exists scan_input_timing]} {
-  set scan_input_timing $outside
+# flops. The tester drives the scan inputs of partition p against the group
+# that the mode names for it (scan_input_groups), or group 0.
+for {set chain 0} {$chain < 20} {incr chain} {
+  set group 0
+  if {[info exists scan_input_groups]} {
+    set group [lindex $scan_input_groups [expr {$chain / 5}]]
+  }
+  set outside [lindex $group_timing $group]
+  set_input_delay {*}$outside -max 3.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
 }
-set_input_delay {*}$scan_input_timing -max 3.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$scan_input_timing -min 0.0 [get_ports {scan_in[*]}]
+set outside [lindex $group_timing 0]
 set_output_delay {*}$outside -max 5.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
