@@ -1680,11 +1680,12 @@ Top port budgets
 The functional budgets are the specification's. In test modes the tester
 drives and strobes the functional ports with the same budgets, against the
 scan clock of the group that takes them, and ``scan_out`` and the resets at
-a quarter of the shift period. In shift the scan inputs count from
-``scan_clk[0]`` at its pin, 0 to 3 ns, so that partition p takes them on
-group p + 1 at least 4 ns and a clock tree later. Counted from group 0's
-mean arrival, as in capture, they left the first flop of ``u_pair0``'s
-chains 1.42 ns short (run 13). Outside test mode the scan ports are timed like
+a quarter of the shift period. In shift the scan inputs of partition p
+count from the group before the one that takes them (groups 4, 1, 2 and 3),
+0 to 3 ns, so that group p + 1 takes them 4 ns and a clock tree later.
+Counted from group 0's mean arrival, as in capture, they left the first
+flop of ``u_pair0``'s chains 1.42 ns short (run 13), and a budget counted
+from ``scan_clk[0]`` at its pin would move the locked budgets' reference. Outside test mode the scan ports are timed like
 the samples, although nothing uses them, so that they need no exception. A
 chain may end on a flop of the register file, so ``scan_out`` is timed
 against both functional clocks.
@@ -1719,7 +1720,8 @@ against both functional clocks.
    * - scan, south
      - ``scan_in[c]``, ``scan_out``
      - ``clk_sample``, and ``clk_reg`` too for ``scan_out``
-     - ``scan_clk[0]`` at the pin in shift, group 0 in capture; group 0 out
+     - in shift the group before partition c / 5's, in capture group 0;
+       group 0 out
      - 3.0
      - 3.0, test 5.0
    * - scan enable, south

@@ -129,3 +129,14 @@ yet.
      - top 264 (NW.b1, mended), partition 0
      - top 24 of 31 checks pass, then 26 of 31 with DRC clean; partition
        SIGNOFF PASS
+   * - `13 <13_top_test_modes.rst>`_
+     - both
+     - clock root at the root, tails by domain, test-mode constraints, ECO
+       stage; whole sign-off of both levels
+     - +0.415 (partition); top met in every mode
+     - 0
+     - +0.099 (partition); top met in every mode
+     -
+     - 0
+     - partition SIGNOFF PASS; top in runs/13
+

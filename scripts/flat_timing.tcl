@@ -86,6 +86,27 @@ if {[catch {
       flat_COMMAND {*}$args
     }]
   }
+  # An exception that ends at a partition's pins, which are endpoints in
+  # sign-off's view of the partition, passes through them here.
+  foreach command {set_max_delay set_false_path} {
+    rename $command flat_$command
+    proc $command {args} [string map [list COMMAND $command] {
+      set at [lsearch -exact $args -to]
+      if {$at >= 0} {
+        set pins [lindex $args $at+1]
+        set hierarchical 1
+        foreach pin $pins {
+          if {[catch {get_property $pin is_hierarchical} flag] || !$flag} {
+            set hierarchical 0
+          }
+        }
+        if {$hierarchical && [llength $pins]} {
+          set args [lreplace $args $at $at -through]
+        }
+      }
+      flat_COMMAND {*}$args
+    }]
+  }
   source $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
 
