@@ -125,30 +125,89 @@ whole run gave SIGNOFF PASS with ``--record``:
      power_mw=63.068 setup_slack_ns=0.41494 hold_slack_ns=0.098555
    SIGNOFF PASS rdc_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-Figures
--------
+Whole runs
+----------
+
+The top's whole run, on the ECO's layout (commit c473d40) with the
+constraints of commit 1d05404, took 47 minutes at 12 threads, DRC 46 of
+them. A first try stopped at the lock check, which refused a scan-input
+budget counted from a clock pin (see above).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2776 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: bench_throughput_msps=1200.1 synth_cells=15684 die_area_um2=6.958e+06
+     cell_area_um2=3.9478e+05 power_mw=286.98 period_ns=6.666 setup_slack_ns=0.21616
+     hold_slack_ns=0.085198 timed_endpoints=34872
+   SIGNOFF PASS annecy_rdc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both runs wrote their figures to ``runs/signoff.csv`` with ``--record``.
+
+Own checks
+----------
+
+On the two whole runs' netlists and parasitics (``make own-checks``,
+``make ir-shift``, ``make scan-shift``):
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (top)
+   * - check
      - run 12
      - this run
-   * - shift setup / hold, slow
-     - -6.05 / -1.83 ns
-     - see the whole run below
-   * - capture hold, slow
-     - -1.83 ns
-     - see the whole run below
-   * - port skew on ``scan_clk0``
-     - 2.18 ns
-     - passes (0.6 ns allowed)
-   * - stagger, slow / fast (flat)
+     - limit
+   * - sample clock insertion, flat, slow / fast
+     - 5.057 / 1.994 ns
+     - 4.690 / 1.909 ns
+     - 5.1 ns
+   * - sample clock skew, flat, slow / fast
+     - 0.690 / 0.217 ns
+     - 0.549 / 0.180 ns
+     - 0.7 ns
+   * - shift stagger, flat, slow / fast
      - 0.506 / 1.979 ns
-     - see the flat checks below
-   * - tails in one domain
+     - 2.325 / 2.756 ns
+     - at least 2 ns
+   * - flat hold, shift and capture, slow / fast
+     - -2.541 / -0.966 ns
+     - +0.176 / +0.012 ns
+     - 0
+   * - flat setup, shift, slow / fast
+     - -11.38 / -4.82 ns
+     - -1.245 / +0.002 ns (open)
+     - 0
+   * - hold cells' share, top / partition / all
+     - 0.46% / 0.18% / 0.21%
+     - 2.08% / 0.20% / 0.42%
+     - under 2%
+   * - top tails in one clock domain
      - 6 of 20
      - 20 of 20
-   * - pins over slew, nets over 300 fF
-     - 5, 6
-     - see the whole run below
+     - 20 of 20
+   * - shift workload IR drop, partition / top
+     - not computed
+     - 0.139% / 0.760% (51.0 / 244.6 mW)
+     - 0.6% / 1.4%
+   * - scan shift, functional ports at random
+     - 
+     - 20 chains of 1158 to 1187 flops intact, 23,622 flops
+     - every chain
+
+The top's own share of hold cells rose past 2% because the flow now repairs
+capture hold across ``clk_reg`` and ``clk_sample``, as review case C23
+foresaw; over the whole design it is 0.42%. It is listed open.
+
+The flat run first took the shift bound at a partition's input pins, which
+are endpoints only in sign-off's view of the partition, as no exception at
+all (-2.10 ns), and then, carried through the pins, as reaching antenna
+cells (-1.60 ns). It now carries such a bound through the pins to the
+registers behind them.
+
+The flat shift setup still misses by 1.245 ns at the slow corner, from
+``scan_in[7]`` into ``u_pair1``'s first chain flop. The flat run counts
+group 1's scan inputs from the mean arrival at partition 0's flops, 4.42 ns
+down the tree, where sign-off, which reads the partitions as views, counts
+them from the bare clock, and its shift mode passes. The flat run's budget
+reference for those clocks is open; functional, BIST and capture modes pass
+flat at both corners, and shift hold passes.

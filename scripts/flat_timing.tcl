@@ -87,7 +87,8 @@ if {[catch {
     }]
   }
   # An exception that ends at a partition's pins, which are endpoints in
-  # sign-off's view of the partition, passes through them here.
+  # sign-off's view of the partition, passes through them here to the
+  # registers behind them.
   foreach command {set_max_delay set_false_path} {
     rename $command flat_$command
     proc $command {args} [string map [list COMMAND $command] {
@@ -101,10 +102,11 @@ if {[catch {
           }
         }
         if {$hierarchical && [llength $pins]} {
-          set args [lreplace $args $at $at -through]
+          set args [concat [lreplace $args $at $at -through] [list -to [all_registers -data_pins]]]
         }
       }
-      flat_COMMAND {*}$args
+      # The timer reads the calling command back as a list to name its line.
+      eval [linsert $args 0 flat_COMMAND]
     }]
   }
   source $::env(FLAT_SDC)
@@ -139,5 +141,6 @@ if {[catch {
 
 } message]} {
   puts "flat_timing: $message"
+  puts $::errorInfo
   exit 1
 }
