@@ -193,7 +193,6 @@ module rdc_cfg_cdc import rdc_pkg::*; (
   end
 
   // READ TIMER
-  logic [7:0] read_addr;
   logic [2:0] read_count;
   logic [1:0] take_select;
 
@@ -210,12 +209,6 @@ module rdc_cfg_cdc import rdc_pkg::*; (
       pair_bist_sig_sel <= take_select;
     end else if (read_count != 3'd0) begin
       read_count <= read_count - 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      read_addr <= xfer_read_addr;
     end
   end
 
@@ -240,9 +233,13 @@ module rdc_cfg_cdc import rdc_pkg::*; (
   localparam int PAIR_W = (PAIRS > 1) ? $clog2(PAIRS) : 1;
 
   logic [PAIR_W-1:0] sig_pair;
-  logic [TRACKS-1:0] sig_track;        // one-hot, the deskew buffer read
+  logic [TRACKS-1:0] sig_track;        // one-hot, the track or deskew buffer read
   logic              from_pair_sig;
   logic              from_deskew_sig;
+  logic              from_track_status;
+  logic              from_deskew_status;
+  logic              from_bist_status;
+  logic              from_bist_fail;
   logic [4:0]        take_sram;
 
   assign take_sram = 5'(xfer_read_addr - A_BIST_SIGNATURE);
@@ -253,6 +250,10 @@ module rdc_cfg_cdc import rdc_pkg::*; (
       sig_track       <= TRACKS'(1) << xfer_read_addr[2:0];
       from_pair_sig   <= (xfer_read_addr >= A_BIST_SIGNATURE) && (take_sram < 5'd16);
       from_deskew_sig <= (xfer_read_addr >= A_BIST_SIGNATURE) && (take_sram >= 5'd16) && (take_sram < 5'd24);
+      from_track_status  <= xfer_read_addr[7:3] == A_TRACK_STATUS[7:3];
+      from_deskew_status <= xfer_read_addr == A_DESKEW_STATUS;
+      from_bist_status   <= xfer_read_addr == A_BIST_STATUS;
+      from_bist_fail     <= xfer_read_addr == A_BIST_FAIL;
     end
   end
 
@@ -264,26 +265,29 @@ module rdc_cfg_cdc import rdc_pkg::*; (
   logic [31:0] read_staged;
   logic [15:0] pair_sig_staged;
   logic [15:0] deskew_sig_staged;
-  logic [2:0]  track;
 
-  assign track = read_addr[2:0];
-
+  // The track and the kind of status are steered by the flops decoded at
+  // take, since the status pins lie along the whole column.
   always_comb begin
     read_value = '0;
-    if (read_addr[7:3] == A_TRACK_STATUS[7:3]) begin
-      read_value[SETTING_W-1:0] = sts_active[SETTING_W*track +: SETTING_W];
-      read_value[8]  = sts_live_valid[track];
-      read_value[9]  = sts_busy[track];
-      read_value[10] = sts_lol[track];
-      read_value[11] = sts_load_error[track];
-      read_value[12] = sts_mark_found[track];
-    end else if (read_addr == A_DESKEW_STATUS) begin
+    if (from_track_status) begin
+      for (int t = 0; t < TRACKS; t++) begin
+        if (sig_track[t]) begin
+          read_value[SETTING_W-1:0] = read_value[SETTING_W-1:0] | sts_active[SETTING_W*t +: SETTING_W];
+          read_value[8]  = read_value[8] | sts_live_valid[t];
+          read_value[9]  = read_value[9] | sts_busy[t];
+          read_value[10] = read_value[10] | sts_lol[t];
+          read_value[11] = read_value[11] | sts_load_error[t];
+          read_value[12] = read_value[12] | sts_mark_found[t];
+        end
+      end
+    end else if (from_deskew_status) begin
       read_value[0]    = sts_streaming;
       read_value[1]    = sts_overflow;
       read_value[15:8] = sts_mark_found;
-    end else if (read_addr == A_BIST_STATUS) begin
+    end else if (from_bist_status) begin
       read_value[3:0] = bist_status;
-    end else if (read_addr == A_BIST_FAIL) begin
+    end else if (from_bist_fail) begin
       read_value[23:0] = fail_map;
     end
   end
