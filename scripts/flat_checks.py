@@ -9,7 +9,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
-SRAM_LIB = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
+PLATFORM_LEF = PLATFORM_LIB.parent / "lef"
+SRAM_VIEWS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
+SRAM_LIB = SRAM_VIEWS / "lib"
 SRAMS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
 
 # Corners as sign-off names them: the cells' view, and the SRAMs' nearest one.
@@ -44,38 +46,58 @@ def corner_files(pairs):
 
 
 def session(arguments, mode, corner):
-    """One sta session; returns (name, status, log)."""
+    """The view session of the top, then the flat one; returns (name, status, logs)."""
     name = f"{mode}_{corner}"
     folder = arguments.out / name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     cells, sram = CORNERS[corner]
     liberty = [str(PLATFORM_LIB / f"sg13g2_stdcell_{cells}.lib")] + [str(SRAM_LIB / f"{macro}_{sram}.lib") for macro in SRAMS]
+    lefs = [str(PLATFORM_LEF / "sg13g2_tech.lef"), str(PLATFORM_LEF / "sg13g2_stdcell.lef")]
+    lefs += [str(SRAM_VIEWS / "lef" / f"{macro}.lef") for macro in SRAMS] + [arguments.block_lef]
     block_spef = arguments.block_spef[corner]
-    environment = dict(os.environ,
-                       FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder), FLAT_TOP=arguments.top,
-                       FLAT_SDC=str(ROOT / "flow" / "constraints" / f"{arguments.top}.{mode}.sdc"),
-                       FLAT_LIBERTY=" ".join(liberty),
-                       FLAT_NETLISTS=f"{arguments.top_netlist} {arguments.block_netlist}",
-                       FLAT_SPEF=arguments.top_spef.get(corner, ""),
-                       FLAT_BLOCK_SPEFS=" ".join(f"{instance} {block_spef}" for instance in arguments.instances),
-                       FLAT_MEASURE=" ".join(str(ROOT / script) for script in MEASURE.get(mode, [])))
-    log = folder / "sta.log"
-    with open(log, "w") as handle:
-        status = subprocess.run(["sta", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")],
-                                cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
-                                timeout=arguments.timeout).returncode
-    if status == 0 and not (folder / "done").exists():
+    common = dict(os.environ,
+                  FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder), FLAT_TOP=arguments.top,
+                  FLAT_SDC=str(ROOT / "flow" / "constraints" / f"{arguments.top}.{mode}.sdc"),
+                  FLAT_SPEF=arguments.top_spef.get(corner, ""), FLAT_BUDGETS=str(folder / "references.txt"))
+    view = dict(common, FLAT_ROLE="view", FLAT_LEFS=" ".join(lefs),
+                FLAT_LIBERTY=" ".join(liberty + [arguments.block_liberty[corner]]),
+                FLAT_NETLISTS=arguments.top_netlist, FLAT_BLOCK_SPEFS="", FLAT_MEASURE="")
+    flat = dict(common, FLAT_ROLE="flat", FLAT_LEFS="", FLAT_LIBERTY=" ".join(liberty),
+                FLAT_NETLISTS=f"{arguments.top_netlist} {arguments.block_netlist}",
+                FLAT_BLOCK_SPEFS=" ".join(f"{instance} {block_spef}" for instance in arguments.instances),
+                FLAT_MEASURE=" ".join(str(ROOT / script) for script in MEASURE.get(mode, [])))
+
+    # The view session finds the port budgets' reference pins as sign-off
+    # does. The flat session runs even where the view failed, and then stops
+    # at the first budget, so that every fault of the inputs is logged.
+    script = str(ROOT / "scripts" / "flat_timing.tcl")
+    commands = {
+        "view": (["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", script], view),
+        "sta": (["sta", "-no_splash", "-threads", "1", "-exit", script], flat),
+    }
+    status = 0
+    logs = []
+    for log_name, (command, environment) in commands.items():
+        log = folder / f"{log_name}.log"
+        logs.append(log)
+        with open(log, "w") as handle:
+            status |= subprocess.run(command, cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                     timeout=arguments.timeout).returncode != 0
+    if not (folder / "references.txt").exists() or not (folder / "done").exists():
         status = 1
-    return name, status, log
+    return name, status, logs
 
 
 def run(arguments):
     arguments.top_spef = corner_files(arguments.top_spef)
     arguments.block_spef = corner_files(arguments.block_spef)
-    missing = [path for path in [arguments.top_netlist, arguments.block_netlist] + list(arguments.top_spef.values())
-               + list(arguments.block_spef.values()) if not Path(path).is_file()]
+    arguments.block_liberty = corner_files(arguments.block_liberty)
+    missing = [path for path in [arguments.top_netlist, arguments.block_netlist, arguments.block_lef]
+               + list(arguments.top_spef.values()) + list(arguments.block_spef.values())
+               + list(arguments.block_liberty.values()) if not Path(path).is_file()]
     missing += [f"the block's {corner} SPEF" for corner in arguments.corners if corner not in arguments.block_spef]
+    missing += [f"the block's {corner} Liberty view" for corner in arguments.corners if corner not in arguments.block_liberty]
     if missing:
         print(f"FLAT RUN FAIL: missing {', '.join(map(str, missing))}")
         return 1
@@ -83,6 +105,8 @@ def run(arguments):
     sources = [f"top {arguments.top_netlist}"] + [f"top_spef {corner} {path}" for corner, path in arguments.top_spef.items()]
     sources += [f"block {arguments.block_netlist} at {' '.join(arguments.instances)}"]
     sources += [f"block_spef {corner} {path}" for corner, path in arguments.block_spef.items()]
+    sources += [f"block_view {arguments.block_lef}"]
+    sources += [f"block_view {corner} {path}" for corner, path in arguments.block_liberty.items()]
     (arguments.out / "sources.txt").write_text("\n".join(sources) + "\n")
 
     # Each session is single-threaded, so that two run side by side.
@@ -91,12 +115,12 @@ def run(arguments):
         jobs = [pool.submit(session, arguments, mode, corner) for mode in arguments.modes for corner in arguments.corners]
         for job in concurrent.futures.as_completed(jobs):
             try:
-                name, status, log = job.result()
+                name, status, logs = job.result()
             except subprocess.TimeoutExpired as error:
                 print(f"FAIL  a session ran past {error.timeout} s")
                 failed += 1
                 continue
-            print(("done  " if status == 0 else "FAIL  ") + f"{name} (log {log})")
+            print(("done  " if status == 0 else "FAIL  ") + f"{name} (logs {' '.join(map(str, logs))})")
             failed += status != 0
     print("FLAT RUN FAIL" if failed else "FLAT RUN PASS")
     return 1 if failed else 0
@@ -145,6 +169,9 @@ def judge_timing(arguments, report):
         for words in read_lines(path / "timing.txt"):
             if words[0] in ("session", "cells", "unannotated") and len(words) >= 2:
                 found[words[0]] = words[1:]
+            elif words[0] == "reference" and len(words) == 3:
+                start = "the clock's edge" if words[2] == "edge" else words[2]
+                report.lines.append(f"info  {mode} {corner}: budgets on {words[1]} count from {start}")
             elif words[0] in ("setup", "hold") and words[1:] == ["none"]:
                 raise CannotJudge(f"{mode} at {corner} has no timed {words[0]} path")
             elif words[0] in ("setup", "hold") and len(words) == 3:
@@ -289,6 +316,10 @@ def main():
     runner.add_argument("--top-spef", nargs="*", default=[], help="CORNER=PATH; none for ideal wires")
     runner.add_argument("--block-netlist", required=True)
     runner.add_argument("--block-spef", nargs="+", required=True, help="CORNER=PATH")
+    views = ROOT / "build" / "rdc_pair"
+    runner.add_argument("--block-lef", default=str(views / "rdc_pair.lef"), help="the block's view, as sign-off reads it")
+    runner.add_argument("--block-liberty", nargs="+", default=[f"{corner}={views}/rdc_pair_{corner}.lib" for corner in CORNERS],
+                        help="CORNER=PATH")
     runner.add_argument("--instances", nargs="+", default=[f"u_pair{index}" for index in range(4)])
     runner.add_argument("--jobs", type=int, default=2)
     runner.add_argument("--timeout", type=int, default=3600, help="seconds a session may take")

@@ -4,10 +4,15 @@ if {[catch {
 
   set out_dir $::env(FLAT_OUT)
   file mkdir $out_dir
-  set out [open [file join $out_dir timing.txt] w]
-  puts $out "session $::env(FLAT_MODE) $::env(FLAT_CORNER)"
+  set view [expr {$::env(FLAT_ROLE) eq "view"}]
 
   # DESIGN
+  # The view session sees the top as sign-off does, with the partitions and
+  # SRAMs as macros by their LEF and Liberty. The flat session reads the
+  # partitions' netlists.
+  foreach lef $::env(FLAT_LEFS) {
+    read_lef $lef
+  }
   foreach library $::env(FLAT_LIBERTY) {
     read_liberty $library
   }
@@ -15,7 +20,7 @@ if {[catch {
     read_verilog $netlist
   }
   link_design $::env(FLAT_TOP)
-  puts $out "cells [llength [get_cells -hierarchical *]]"
+  set cells [llength [get_cells -hierarchical *]]
 
   # PARASITICS
   # Each block's SPEF names its nets from the block's own top, so it is read
@@ -33,6 +38,96 @@ if {[catch {
   foreach {instance file} $::env(FLAT_BLOCK_SPEFS) {
     read_parasitics $file -path $instance
   }
+
+  # PORT BUDGETS
+  # The mode files take each budget's reference from at_mean_arrival. Sign-off
+  # asks it on the top alone, where the partitions are macros, so a shift group
+  # that reaches only a partition counts from its clock's edge. Flat, their
+  # flops would move that reference 4 ns down the tree. The view session
+  # records the helper's answers and the flat session gives the same ones.
+  # Each source of the helper file defines the helper again, so the hook
+  # follows every one.
+  set helper_file /opt/signoff/sdc.tcl
+  set budgets_file $::env(FLAT_BUDGETS)
+  set budgets {}
+  set asked {}
+
+  proc view_arrival {clock} {
+    set words [helper_at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    set pin [expr {$at < 0 ? "edge" : [get_full_name [lindex $words $at+1]]}]
+    set name [lindex $words [lsearch -exact $words -clock]+1]
+    if {[dict exists $::budgets $clock] && [dict get $::budgets $clock] ne [list $name $pin]} {
+      error "the helper gave $clock two references"
+    }
+    dict set ::budgets $clock [list $name $pin]
+    return $words
+  }
+
+  proc flat_arrival {clock} {
+    if {![dict size $::budgets]} {
+      if {![file exists $::budgets_file]} {
+        error "no references from the top's view ($::budgets_file)"
+      }
+      set handle [open $::budgets_file]
+      foreach line [split [read $handle] \n] {
+        if {[regexp {^budget (\S+) (\S+) (\S+)$} $line -> asked_for name pin]} {
+          dict set ::budgets $asked_for [list $name $pin]
+        } elseif {$line ne ""} {
+          error "$::budgets_file: unread line '$line'"
+        }
+      }
+      close $handle
+    }
+    if {![dict exists $::budgets $clock]} {
+      error "the top's view gave no reference for $clock"
+    }
+    dict set ::asked $clock 1
+    lassign [dict get $::budgets $clock] name pin
+    if {$pin eq "edge"} {
+      return [list -clock $name]
+    }
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1} {
+      error "the reference pin $pin of $clock is not in the flat design"
+    }
+    return [list -clock $name -reference_pin $found]
+  }
+
+  proc follow_helper {command code result op} {
+    if {$code != 0 || [file normalize [lindex $command end]] ne [file normalize $::helper_file]} {
+      return
+    }
+    if {[info commands ::helper_at_mean_arrival] ne ""} {
+      rename ::helper_at_mean_arrival {}
+    }
+    rename ::at_mean_arrival ::helper_at_mean_arrival
+    interp alias {} ::at_mean_arrival {} [expr {$::view ? "view_arrival" : "flat_arrival"}]
+  }
+  trace add execution source leave follow_helper
+
+  # CONSTRAINTS
+  # The mode's own file, as sign-off reads it, on a built tree.
+  source $helper_file
+  set ::clock_tree_built 1
+
+  if {$view} {
+    source $::env(FLAT_SDC)
+    if {![dict size $budgets]} {
+      error "the mode's constraints asked for no clock arrival"
+    }
+    set handle [open $budgets_file.part w]
+    dict for {clock reference} $budgets {
+      puts $handle "budget $clock [join $reference]"
+    }
+    close $handle
+    file rename -force $budgets_file.part $budgets_file
+    exit 0
+  }
+
+  set out [open [file join $out_dir timing.txt] w]
+  puts $out "session $::env(FLAT_MODE) $::env(FLAT_CORNER)"
+  puts $out "cells $cells"
 
   # ANNOTATION
   # A driver whose net has no load, such as an unused SRAM output, needs none.
@@ -54,11 +149,6 @@ if {[catch {
     }
   }
   puts $out "unannotated [llength $unannotated] [lindex $unannotated 0]"
-
-  # CONSTRAINTS
-  # The mode's own file, as sign-off reads it, on a built tree.
-  source /opt/signoff/sdc.tcl
-  set ::clock_tree_built 1
 
   # The test modes count a partition's ports from its clk pin, which is a
   # hierarchical pin here, and the timer crashed on it as a reference pin. The
@@ -111,6 +201,13 @@ if {[catch {
   }
   source $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
+
+  dict for {clock reference} $budgets {
+    if {![dict exists $asked $clock]} {
+      error "the top's view counted $clock, which the flat constraints never asked for"
+    }
+    puts $out "reference $clock [lindex $reference 1]"
+  }
 
   # SLACK
   foreach {check side} {setup max hold min} {
