@@ -49,9 +49,11 @@ endif
 # One run times every mode at both corners, and the three checks judge it.
 # It runs again when any of its inputs is newer than its last run, or missing.
 FLAT := $(CHECKS_BUILD)/flat
+PAIR_VIEWS := $(BUILD)/rdc_pair/rdc_pair.lef $(BUILD)/rdc_pair/rdc_pair_slow.lib $(BUILD)/rdc_pair/rdc_pair_fast.lib
 FLAT_INPUTS := $(TOP_NETLIST) $(foreach spef,$(TOP_SPEFS) $(PAIR_SPEFS),$(lastword $(subst =, ,$(spef)))) \
   $(PAIR_NETLIST) $(wildcard flow/constraints/annecy_rdc.*.sdc) \
-  scripts/flat_timing.tcl scripts/clock_tree_report.tcl scripts/stagger.tcl scripts/flat_checks.py
+  scripts/flat_timing.tcl scripts/clock_tree_report.tcl scripts/stagger.tcl scripts/flat_checks.py \
+  $(PAIR_VIEWS)
 
 .PHONY: own-flat own-timing own-clock-tree own-stagger own-hold-share own-chains own-checks own-bad-cases
 own-flat: top-estimate
@@ -62,7 +64,9 @@ own-flat: top-estimate
 	  rm -f $(FLAT)/run.stamp && \
 	  $(PYTHON) scripts/flat_checks.py run --out $(FLAT) --jobs $(CHECKS_THREADS) \
 	    --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEFS) \
-	    --block-netlist $(PAIR_NETLIST) --block-spef $(PAIR_SPEFS) && \
+	    --block-netlist $(PAIR_NETLIST) --block-spef $(PAIR_SPEFS) \
+	    --block-lef $(word 1,$(PAIR_VIEWS)) \
+	    --block-liberty slow=$(word 2,$(PAIR_VIEWS)) fast=$(word 3,$(PAIR_VIEWS)) && \
 	  touch $(FLAT)/run.stamp; \
 	fi
 
@@ -107,6 +111,10 @@ own-bad-cases:
 	! $(PYTHON) scripts/flat_checks.py run --out $(CHECKS_BUILD)/flat_bad --modes func --corners slow \
 	  --top-netlist $(BAD_INPUTS)/top.v --block-netlist $(BAD_INPUTS)/block.v \
 	  --block-spef slow=$(BAD_INPUTS)/block_cut.spef
+	! $(PYTHON) scripts/flat_checks.py run --out $(CHECKS_BUILD)/flat_bad_view --modes shift --corners slow \
+	  --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEFS) \
+	  --block-netlist $(PAIR_NETLIST) --block-spef $(PAIR_SPEFS) \
+	  --block-lef tests/cases/flat_budgets/other_block.lef
 	! $(PYTHON) scripts/hold_share.py --level annecy_rdc=$(BAD_INPUTS)/top.v rdc_pair=$(BAD_INPUTS)/block.v \
 	  --copies rdc_pair=4
 	! $(PYTHON) scripts/scan_chains.py --def $(BAD_INPUTS)/mixed_tail.def --pair-def $(BAD_INPUTS)/block.def
