@@ -3100,8 +3100,8 @@ reach its settings control, BIST port and resets.
 Mutants
 ~~~~~~~
 
-Every surviving mutant gets a better test. On the RTL of commit 27e4e30
-the top's draw catches 26 of 30 and 19 of 20 in control logic. Five stay
+Every surviving mutant gets a better test. On the RTL of commit 60de2bc
+the top's draw catches 26 of 30 and 18 of 20 in control logic. Six stay
 alive because no test at the ports can tell them from the design:
 
 - The low bit of one multiplier input of branch metric 14 of track 5,
@@ -3128,6 +3128,12 @@ alive because no test at the ports can tell them from the design:
   in ``BIST_STATUS`` read during a run that follows a failed one. With the
   kit's SRAM models no run fails, so the flag is always 0 when a run
   starts.
+- The take enable of the flag that selects a track's status for a read
+  (``from_track_status``), stuck at 1. The read address is held data, which
+  the register side changes only for its next transfer, after the answer
+  to this one, or after a reset that withdraws the request, whose answer is
+  then never taken. Loading the flag in every cycle therefore gives the
+  same value at the answer.
 
 X check
 ~~~~~~~

@@ -81,11 +81,12 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.15
 # The partition's own clock latency, to which each partition's clock is padded
 export BLOCK_CLOCK_REPORT     = $(FLOW_BUILD)/rdc_pair/clock_latency.rpt
-# The top's flops come 1.3 ns after the earliest the tree allows, so that the
+# The top's flops come 1.7 ns after the earliest the tree allows, so that the
 # deskew SRAMs at the column's north end, 4 mm of wire from the root, can be
 # clocked from the root's buffers ahead of them. At 1.0 ns the north row
-# reached 0.62 ns of advance, and the flat insertion kept 0.5 ns to its limit.
-export CLOCK_ROOT_LEAD        = 1.3
+# reached 0.62 ns of advance. At 1.3 ns it reached 0.405 ns once the denser
+# placement had shortened the flops' tree by 0.5 ns.
+export CLOCK_ROOT_LEAD        = 1.7
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
