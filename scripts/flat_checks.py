@@ -19,7 +19,8 @@ CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
-MODES = ("func", "bist", "shift", "capture")
+MODES = ("func", "bist", "shift", "capture", "switch")
+CONSTRAINTS = {"switch": "capture"}
 MEASURE = {"func": ["scripts/clock_tree_report.tcl"], "shift": ["scripts/stagger.tcl"]}
 
 # LIMITS (ns)
@@ -58,7 +59,7 @@ def session(arguments, mode, corner):
     block_spef = arguments.block_spef[corner]
     common = dict(os.environ,
                   FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder), FLAT_TOP=arguments.top,
-                  FLAT_SDC=str(ROOT / "flow" / "constraints" / f"{arguments.top}.{mode}.sdc"),
+                  FLAT_SDC=str(ROOT / "flow" / "constraints" / f"{arguments.top}.{CONSTRAINTS.get(mode, mode)}.sdc"),
                   FLAT_SPEF=arguments.top_spef.get(corner, ""), FLAT_BUDGETS=str(folder / "references.txt"))
     view = dict(common, FLAT_ROLE="view", FLAT_LEFS=" ".join(lefs),
                 FLAT_LIBERTY=" ".join(liberty + [arguments.block_liberty[corner]]),
@@ -165,7 +166,9 @@ class Report:
 
 def judge_timing(arguments, report):
     for mode, corner, path in sessions(arguments.out, arguments.modes, arguments.corners):
+        switch = mode == "switch"
         found = {}
+        endpoints = {}
         for words in read_lines(path / "timing.txt"):
             if words[0] in ("session", "cells", "unannotated") and len(words) >= 2:
                 found[words[0]] = words[1:]
@@ -173,22 +176,47 @@ def judge_timing(arguments, report):
                 start = "the clock's edge" if words[2] == "edge" else words[2]
                 report.lines.append(f"info  {mode} {corner}: budgets on {words[1]} count from {start}")
             elif words[0] in ("setup", "hold") and words[1:] == ["none"]:
-                raise CannotJudge(f"{mode} at {corner} has no timed {words[0]} path")
+                if not switch:
+                    raise CannotJudge(f"{mode} at {corner} has no timed {words[0]} path")
+                found[words[0]] = None
             elif words[0] in ("setup", "hold") and len(words) == 3:
                 found[words[0]] = (float(words[1]), words[2])
+            elif switch and words[0] == "endpoints" and len(words) == 3 and words[1] in ("setup", "hold"):
+                endpoints[words[1]] = int(words[2])
+            elif switch and words[0] == "reach" and len(words) == 3:
+                report.lines.append(f"info  {mode} {corner}: scan_en reaches {int(words[2])} pins {words[1]}")
+            elif switch and words[0] == "untimed" and len(words) >= 2:
+                found["untimed"] = words[1:]
             else:
                 raise CannotJudge(f"{path / 'timing.txt'}: unread line '{' '.join(words)}'")
-        for key in ("cells", "unannotated", "setup", "hold"):
+        keys = ["cells", "unannotated", "setup", "hold"] + (["untimed"] if switch else [])
+        for key in keys:
             if key not in found:
                 raise CannotJudge(f"{path / 'timing.txt'} has no {key} line")
         unannotated = int(found["unannotated"][0])
         example = f", such as {found['unannotated'][1]}" if unannotated else ""
         report.item(unannotated == 0, f"{mode} {corner}: {unannotated} loaded drivers without parasitics "
                                       f"in {found['cells'][0]} cells{example}")
+
+        # The switch mode judges the paths from scan_en alone, and fails where
+        # scan_en reaches no timed endpoint or a checked pin without a path.
         for check in ("setup", "hold"):
+            if switch:
+                if check not in endpoints:
+                    raise CannotJudge(f"{path / 'timing.txt'} has no {check} endpoint count")
+                count = endpoints[check]
+                report.item(count > 0 and found[check] is not None,
+                            f"{mode} {corner}: scan_en reaches {count} timed {check} endpoints")
+                if found[check] is None:
+                    continue
             slack, endpoint = found[check]
             report.figure(f"flat_{check}_{mode}_{corner}_ns", slack)
             report.item(slack >= 0, f"{mode} {corner}: {check} slack {slack:+.3f} ns at {endpoint}")
+        if switch:
+            untimed = int(found["untimed"][0])
+            example = f", such as {found['untimed'][1]}" if untimed else ""
+            report.item(untimed == 0, f"{mode} {corner}: {untimed} checked pins that scan_en reaches "
+                                      f"without a timed path{example}")
 
 
 def read_clock_tree(path):

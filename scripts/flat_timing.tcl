@@ -202,6 +202,22 @@ if {[catch {
   source $::env(FLAT_SDC)
   set_propagated_clock [all_clocks]
 
+  # SCAN ENABLE SWITCH
+  # Every signed-off mode holds scan_en by case analysis, so its change between
+  # shift and capture is timed here alone. The switch mode reads the capture
+  # constraints, frees scan_en and gives it the tester's budget of the resets,
+  # 0 to 5.0 ns after group 0's edge. With one scan clock for all groups, setup
+  # then counts to the next edge one shift period later and hold to the launch
+  # edge, and only the paths from scan_en are reported.
+  set switch [expr {$::env(FLAT_MODE) eq "switch"}]
+  if {$switch} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set outside [at_mean_arrival [lindex $group_clocks 0]]
+    set_input_delay {*}$outside -max 5.0 $scan_enable
+    set_input_delay {*}$outside -min 0.0 $scan_enable
+  }
+
   dict for {clock reference} $budgets {
     if {![dict exists $asked $clock]} {
       error "the top's view counted $clock, which the flat constraints never asked for"
@@ -210,12 +226,22 @@ if {[catch {
   }
 
   # SLACK
+  # In the switch mode, every endpoint that scan_en reaches, with its worst path.
+  set from {}
+  set count 1
+  if {$switch} {
+    set from [list -from $scan_enable]
+    set count 1000000
+  }
   foreach {check side} {setup max hold min} {
     set worst {}
-    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set timed {}
+    foreach path_end [find_timing_paths {*}$from -path_delay $side -group_path_count $count -sort_by_slack] {
       set slack [get_property $path_end slack]
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      dict set timed $endpoint 1
       if {$worst eq {} || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $path_end endpoint]]]
+        set worst [list $slack $endpoint]
       }
     }
     if {$worst eq {}} {
@@ -223,8 +249,36 @@ if {[catch {
     } else {
       puts $out [format "%s %.4f %s" $check {*}$worst]
     }
-    report_checks -path_delay $side -group_path_count 10 -sort_by_slack -fields {slew capacitance} \
-      -digits 3 > [file join $out_dir $check.rpt]
+    if {$switch} {
+      puts $out "endpoints $check [dict size $timed]"
+      set timed_$check $timed
+    }
+    report_checks {*}$from -path_delay $side -group_path_count 10 -sort_by_slack \
+      -fields {slew capacitance} -digits 3 > [file join $out_dir $check.rpt]
+  }
+
+  # REACH OF SCAN ENABLE
+  # Counted by cell and pin, and each pin with a check but no timed path from
+  # scan_en is named.
+  if {$switch} {
+    set kinds {}
+    set untimed {}
+    foreach pin [get_fanout -from $scan_enable -flat -endpoints_only -trace_arcs enabled] {
+      set name [get_full_name $pin]
+      if {[get_property $pin is_port]} {
+        set kind port
+      } else {
+        set kind [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+      }
+      dict incr kinds $kind
+      if {![dict exists $timed_setup $name] || ![dict exists $timed_hold $name]} {
+        lappend untimed $name
+      }
+    }
+    dict for {kind count} $kinds {
+      puts $out "reach $kind $count"
+    }
+    puts $out "untimed [llength $untimed] [lindex $untimed 0]"
   }
   close $out
 
