@@ -697,3 +697,65 @@ Errors
 
 Every transfer is acknowledged, errors included. ``ERROR`` bits stay set
 until a write of 1 clears them.
+
+Scan test
+---------
+
+A scan test holds ``test_mode`` at 1 through every shift and capture, and
+``scan_en`` chooses between them. No check times a change of ``test_mode``,
+so it may change only while no clock runs. Group 0 is the top
+and group p + 1 is partition p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - ``test_mode``
+     - ``scan_en``
+     - ``scan_clk[g]``, period 20 ns (50 MHz)
+   * - shift
+     - 1
+     - 1
+     - rises at 4g ns and falls at 4g + 1 ns
+   * - capture
+     - 1
+     - 0
+     - all five rise at 0 and fall at 10 ns
+
+Each test port is timed against the rising edges of one group. An input
+changes only within its window after such an edge and then holds until the
+next one. ``scan_out`` changes no earlier than an edge of group 0 and is
+stable from 5.0 ns before the next one. The windows count from the edge as
+it reaches the group's flops on average, and for groups 1 to 4 in shift from
+the edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - operation
+     - group
+     - window after the edge (ns)
+   * - ``scan_en``
+     - switch between shift and capture
+     - 0
+     - 0 to 5.0
+   * - ``sample_rst_n``, ``reg_rst_n``
+     - capture, held at 1 in shift
+     - 0
+     - 0 to 5.0
+   * - ``scan_in[c]``, partition p = c / 5
+     - shift
+     - 4 for p = 0, p for p = 1 to 3
+     - 0 to 3.0
+   * - ``scan_in[c]``
+     - capture
+     - 0
+     - 0 to 3.0
+
+The switch of ``scan_en`` is timed with the five clocks in phase, as in
+capture. Where the groups' edges differ, as in shift, it must come within
+5.0 ns after the latest rising edge of any group, and the next rising edge of
+every group must come at least one shift period (20 ns) after that edge. This
+holds on the way into capture and back into shift. The resets change only in
+capture, where the clocks meet that rule by themselves.
