@@ -440,10 +440,14 @@ given.
        its switch between shift and capture is timed only by the flow's
        constraints, against the functional clocks, over three sample periods.
      - serious
-     - Open. The tester must change ``scan_en`` at least one shift period
-       before the capture edge; the interface is to state it, and a signed-off
-       check of that switch against the scan clocks is missing.
-     - none yet
+     - Closed. The interface ("Scan test") states the window in which
+       ``scan_en`` may change and that every group's next edge comes one
+       shift period later. The project's flat timing run has a switch mode
+       that frees ``scan_en`` in capture clocking with that budget and times
+       only its paths; it is the project's own check, since every signed-off
+       mode holds ``scan_en``.
+     - ``make own-timing`` (switch mode, bad cases in
+       ``tests/cases/flat_switch``), runs/14
    * - C25
      - The partition's abstract carries no antenna gate area, so no net into
        a partition is checked for antennas by the router, and an ECO's

@@ -1727,7 +1727,8 @@ against both functional clocks.
    * - scan enable, south
      - ``scan_en``
      - in the flow only, ``clk_sample`` over three periods and ``clk_reg``
-     - held by case analysis
+     - held by case analysis; its switch is timed by the flat run's switch
+       mode, group 0 in capture clocking, to the next edge 20 ns later
      - 5.0
      -
    * - resets, south
@@ -2457,6 +2458,11 @@ from end to end, and only the outer partitions' buses pass a row.
 
 Soft placement blockages cover the west strip and the south strip east of
 the clock root, so that the placer keeps the top's logic in the column.
+The gap between the partitions and the SRAM rows has no rows, so the
+configuration slices of ``u_pair0`` and ``u_pair3`` find no room beside
+their pins. The top is placed at a density of 0.80, which packs the column
+tightly enough that the placer leaves few of them over the partitions,
+where legalization would move them into the strips (runs/14).
 Buffers and tree cells can still be placed there.
 
 Pins are on Metal3 on the west and east edges and on Metal2 on the south
@@ -2599,7 +2605,7 @@ the balance put the partitions' flops about 0.5 ns after the top's. The
 clock root therefore balances the two itself. The partitions' flops, each
 counted from its ``clk`` pin by the partition's own mean latency from its
 flow report, and the top's flops are brought to the later of the two, with
-1.3 ns more on the top's own flops (``CLOCK_ROOT_LEAD``). The buffers that
+1.7 ns more on the top's own flops (``CLOCK_ROOT_LEAD``). The buffers that
 this puts behind the top's mux are the early points from which the deskew
 SRAMs at the column's north end are clocked.
 
