@@ -140,3 +140,13 @@ yet.
      - 0
      - partition SIGNOFF PASS; top in runs/13
 
+   * - `14 <14_top_placement.rst>`_
+     - ``annecy_rdc``
+     - top placed at density 0.80, status read decoded at take, clock lead
+       1.7 ns; whole sign-off of both levels
+     - -0.16 placed (was -4.94); +0.572 after the ECO (flow)
+     - -0.16 placed
+     - +0.114 (flow)
+     - 12,957 tracks over the adjusted capacity, none over the raw
+     - 0
+     - 20 logic cells in the strips (was 34); see runs/14 for sign-off
