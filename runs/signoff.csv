@@ -1,18 +1,18 @@
 name,figure,value
 annecy_rdc,bench_throughput_msps,1200.1
-annecy_rdc,cell_area_um2,394784
+annecy_rdc,cell_area_um2,393859
 annecy_rdc,core_area_um2,6.71135e+06
 annecy_rdc,die_area_um2,6.95795e+06
-annecy_rdc,excepted_endpoints,3624
+annecy_rdc,excepted_endpoints,3608
 annecy_rdc,exceptions,17
-annecy_rdc,hold_slack_ns,0.085198
+annecy_rdc,hold_slack_ns,0.085597
 annecy_rdc,max_delays_ns,6.666
 annecy_rdc,period_ns,6.666
-annecy_rdc,power_mw,286.98
-annecy_rdc,setup_slack_ns,0.216165
-annecy_rdc,synth_cells,15684
-annecy_rdc,timed_endpoints,34872
-annecy_rdc,wire_length_um,2.62182e+06
+annecy_rdc,power_mw,287.009
+annecy_rdc,setup_slack_ns,0.240352
+annecy_rdc,synth_cells,15667
+annecy_rdc,timed_endpoints,34840
+annecy_rdc,wire_length_um,2.38342e+06
 rdc_pair,bench_throughput_msps,1200.1
 rdc_pair,cell_area_um2,765887
 rdc_pair,core_area_um2,1.23512e+06
