@@ -2782,14 +2782,21 @@ sign-off run. Until the top has one, its latest flow stage stands in with
 wires estimated from placement by one RC for both corners, so those figures
 are estimates.
 
-The mode files serve the flat design with one change. In test modes the top
-counts a partition's ports from the partition's ``clk`` pin, which is a
-hierarchical pin in the flat netlist, and the timer crashed on it as a
-reference pin. The flat run takes the clock input of the first cell behind
-that pin instead, the same point less a short wire. Note also that
-``clk_sample``'s port budgets count from the mean arrival over all its
-registers, the partitions' included, where the top's sign-off counts over
-the top's own.
+The mode files serve the flat design unchanged, but for their port budget
+references. Each budget counts from the mean clock arrival that the
+constraints ask for, and sign-off reads the top with the partitions as
+macros, so it counts over the top's own registers, and from the bare clock
+for a clock that reaches none of them (the shift groups of the partitions).
+A first session therefore reads the top as sign-off does and records each
+reference, and the flat session applies exactly those, so that both time
+the same constraints. A view that lacks the partition fails the run.
+
+A fifth mode, ``switch``, times the change of ``scan_en`` between shift and
+capture, which every signed-off mode holds by case analysis. It reads the
+capture constraints, frees ``scan_en`` with the test pins' budget of 0 to
+5.0 ns after group 0's edge, and reports only its paths, to the next edge
+one shift period later and hold at the launch edge. A run in which
+``scan_en`` reaches no timed endpoint fails.
 
 Arrivals at the clock pins are taken midway between early and late, as the
 port budgets count them. The clock tree check leaves out the SRAMs, whose

@@ -195,7 +195,94 @@ Even without a margin, and before the ECO's own hold repair, the top would
 stay near 2%, so the margin was kept and the share stays open. Over the
 whole design it is under 0.5%.
 
+Partition rebuilt
+-----------------
+
+Restoring ``flow/clock_root.tcl`` after a trial left its content as it was
+but its date new, so make rebuilt the partition from its clock tree with the
+same scripts. Its netlist differs from run 13's by 6 of 53,354 cells, and its
+GDS is new, so the partition's whole run was repeated before the top's.
+
 Sign-off
 --------
 
-See the end of this record for the whole run.
+Both whole runs, with ``--record`` (``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rdc_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.41494 hold_slack_ns=0.098555 synth_cells=47448 power_mw=63.068
+
+   PASS  drc          3 of 3 items passed, 2512 s
+   figures: bench_throughput_msps=1200.1 synth_cells=15667 die_area_um2=6.958e+06
+     cell_area_um2=3.9386e+05 power_mw=287.01 period_ns=6.666 setup_slack_ns=0.24035
+     hold_slack_ns=0.085597 timed_endpoints=34840
+   SIGNOFF PASS annecy_rdc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The top's static drop is 0.86% in the functional workload (0.88% in run 13),
+coverage 98.0% of lines and 97.1% of branches, and mutants 26 of 30 and 18
+of 20 in control logic.
+
+Own checks
+----------
+
+On the two whole runs' netlists and parasitics (``make own-checks``,
+``make ir-shift``, ``make scan-shift``). The flat run now takes its port
+budget references from a view of the top as sign-off reads it, and has a
+switch mode for ``scan_en`` (review case C24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 13
+     - this run
+     - limit
+   * - sample clock insertion, flat, slow / fast
+     - 4.690 / 1.909 ns
+     - 4.460 / 1.945 ns
+     - 5.1 ns
+   * - sample clock skew, flat, slow / fast
+     - 0.549 / 0.180 ns
+     - 0.516 / 0.252 ns
+     - 0.7 ns
+   * - shift stagger, flat, slow / fast
+     - 2.325 / 2.756 ns
+     - 2.572 / 2.759 ns
+     - at least 2 ns
+   * - flat setup, worst mode, slow / fast
+     - -1.245 (shift) / +0.002 ns
+     - +0.123 (shift) / +1.912 ns
+     - 0
+   * - flat hold, worst mode, slow / fast
+     - +0.176 / +0.012 ns
+     - +0.284 / +0.086 ns
+     - 0
+   * - switch of ``scan_en``, setup / hold, slow
+     -
+     - +7.069 / +0.598 ns, 23,650 endpoints
+     - 0
+   * - switch of ``scan_en``, setup / hold, fast
+     -
+     - +11.499 / +0.220 ns
+     - 0
+   * - hold cells' share, top / partition / all
+     - 2.08% / 0.20% / 0.42%
+     - 2.44% / 0.20% / 0.46%
+     - under 2%
+   * - top tails in one clock domain
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - shift workload IR drop, partition / top
+     - 0.139% / 0.760%
+     - 0.139% / 0.670% (51.0 / 244.1 mW)
+     - 0.6% / 1.4%
+   * - scan shift, functional ports at random
+     - 20 chains intact
+     - 20 chains of 1158 to 1187 flops intact, 23,618 flops
+     - every chain
+
+The hold share stays open, as above. Not run again here: the netlist BIST
+and loop latency simulations, which CI runs (``make sim-checks``) and which
+passed in the CI dry run of commit e1f62ef.

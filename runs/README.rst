@@ -141,7 +141,7 @@ yet.
      - partition SIGNOFF PASS; top in runs/13
 
    * - `14 <14_top_placement.rst>`_
-     - ``annecy_rdc``
+     - both
      - top placed at density 0.80, status read decoded at take, clock lead
        1.7 ns; whole sign-off of both levels
      - -0.16 placed (was -4.94); +0.572 after the ECO (flow)
@@ -149,4 +149,5 @@ yet.
      - +0.114 (flow)
      - 12,957 tracks over the adjusted capacity, none over the raw
      - 0
-     - 20 logic cells in the strips (was 34); see runs/14 for sign-off
+     - 20 logic cells in the strips (was 34); both levels SIGNOFF PASS, top
+       setup +0.240, hold +0.086
