@@ -192,8 +192,13 @@ routing:
      - 558 (7,581 um2)
 
 Even without a margin, and before the ECO's own hold repair, the top would
-stay near 2%, so the margin was kept and the share stays open. Over the
-whole design it is under 0.5%.
+stay near 2%. A last trial left hold to the ECO alone (global routing's
+repair with no hold margin at all): the ECO's first round, on sign-off's
+extraction with its margin of 0.05 ns, then inserted 426 hold buffers and
+its second 58, for 728 hold cells and 2.27% (+0.104 ns hold in the flow).
+These holds are needed on the extracted top, so the margin was kept as it
+was, the layout was rebuilt as signed off, and the share stays open. Over
+the whole design it is under 0.5%.
 
 Partition rebuilt
 -----------------
