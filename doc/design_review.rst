@@ -507,6 +507,78 @@ given.
        and the partitions are larger than the top. Listed as a deviation.
      - chain counts of the floorplan check
 
+Placement and scan test after run 13
+------------------------------------
+
+Run 14 placed the top at a density of 0.80, decoded the status read's source
+at take, raised the clock root's lead to 1.7 ns and added the scan test
+section of the interface and the flat run's switch mode. A fresh review read
+the requirements and the changed sections alone and worked the cases below
+by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C33
+     - Read as written, the lead put the top's flops 1.7 ns after the
+       partitions', which would give 1.45 ns of skew, a stagger of 1.3 ns
+       and about 5.7 ns of insertion.
+     - serious
+     - None in the design: the clock root brings every group to one common
+       arrival that includes the lead. The specification's text said
+       otherwise and is corrected.
+     - flat clock tree and stagger checks, runs/14: skew 0.516 ns, stagger
+       2.572 ns, insertion 4.460 ns at the slow corner
+   * - C34
+     - In shift the latest edge is group 4's, at 16 ns at the pin, and
+       reaches partition 3's flops about 4 ns later. A ``scan_en`` that
+       falls right after that edge at the pin would make their last shift
+       take functional data. The switch mode times only capture clocking.
+     - serious
+     - The interface now lets ``scan_en`` change only from 5.1 ns (the
+       insertion limit) to 10.1 ns after the latest edge at the pins, with
+       every next edge 20 ns after the change. No timing run checks the
+       switch in shift clocking; the rule rests on the insertion figure.
+     - flat clock tree check (insertion at most 4.460 ns), flat switch
+       mode for capture clocking; open for a run in shift clocking
+   * - C35
+     - The windows count from a group's mean clock arrival, which the
+       interface does not give, so a tester cannot place its strobes at the
+       pins from it.
+     - minor
+     - Open. The arrivals depend on the layout; the flat run reports them
+       (``timing.txt``, reference lines).
+     - none yet
+   * - C36
+     - The scan test section gave no window for the functional ports in
+       the test modes, which the test constraints budget at 3.0, 3.6 and
+       5.5 ns.
+     - minor
+     - The interface lists them.
+     - ``flow/constraints/annecy_rdc.test.sdc``
+   * - C37
+     - The register file section placed every configuration slice beside
+       its partition's pins, which the top floorplan says is impossible for
+       ``u_pair0`` and ``u_pair3``.
+     - minor
+     - Text corrected: those slices stand in the nearest rows, and their
+       crossings meet timing at sign-off.
+     - runs/14, top sign-off
+   * - C38
+     - A placement density of 0.80 seems to contradict the 62% utilization
+       target.
+     - minor
+     - The density is the placer's bin target. The top's cells fill 60.1%
+       of the free area that the placer sees and 37.2% of the core; the
+       utilization miss stays open in ``signoff/pending``.
+     - floorplan check
+
 Found in verification
 ---------------------
 

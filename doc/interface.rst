@@ -752,10 +752,29 @@ the edge at the pin.
      - capture
      - 0
      - 0 to 3.0
+   * - ``adc_data``, ``adc_valid`` of partition p
+     - shift and capture
+     - p + 1
+     - 0 to 3.0
+   * - ``m_axis_tready``
+     - shift and capture
+     - 0
+     - 0 to 3.6
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - shift and capture
+     - 0
+     - 0 to 5.5
+
+In both test modes ``m_axis_tdata`` and ``m_axis_tvalid`` are stable from
+3.6 ns, and ``reg_ack`` and ``reg_rdata`` from 5.5 ns, before the next edge
+of group 0.
 
 The switch of ``scan_en`` is timed with the five clocks in phase, as in
-capture. Where the groups' edges differ, as in shift, it must come within
-5.0 ns after the latest rising edge of any group, and the next rising edge of
-every group must come at least one shift period (20 ns) after that edge. This
-holds on the way into capture and back into shift. The resets change only in
-capture, where the clocks meet that rule by themselves.
+capture. Where the groups' edges differ, as in shift, the last shift edge of
+every group must have reached all of its flops before ``scan_en`` changes:
+it may change no earlier than 5.1 ns (the clock insertion limit) after the
+latest rising edge of any group at the pins, and no later than 10.1 ns after
+it, and the next rising edge of every group must come at least one shift
+period (20 ns) after that change. This holds on the way into capture and
+back into shift. The resets change only in capture, where the clocks meet
+that rule by themselves.

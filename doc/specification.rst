@@ -1433,7 +1433,9 @@ Sample side
 ``rdc_cfg_cdc`` takes a register channel request in one cycle. It sets the
 partitions' ``bist_sig_sel`` from the read address at once, and registers the
 take, from which the configuration copy loads two cycles after it. The copy
-is built as one slice beside each partition's pins, each with its own copy
+is built as one slice for each partition, beside its pins where the column
+has rows (the slices of ``u_pair0`` and ``u_pair3`` stand in the nearest
+rows, see "Top floorplan"), each with its own copy
 of the shared settings (ratio and shifts), its own load enable and its own
 reset copy, so that no wire from the held data to a far partition runs
 through logic in a cycle of its own. The stream's settings and the events
@@ -2462,7 +2464,10 @@ The gap between the partitions and the SRAM rows has no rows, so the
 configuration slices of ``u_pair0`` and ``u_pair3`` find no room beside
 their pins. The top is placed at a density of 0.80, which packs the column
 tightly enough that the placer leaves few of them over the partitions,
-where legalization would move them into the strips (runs/14).
+where legalization would move them into the strips (runs/14). The density
+is the placer's bin target, not the utilization: the top's cells fill 60.1%
+of the free area that the placer sees (the column and the strips), and
+37.2% of the whole core.
 Buffers and tree cells can still be placed there.
 
 Pins are on Metal3 on the west and east edges and on Metal2 on the south
@@ -2604,10 +2609,12 @@ latency in its timing view. That range counts the SRAMs' early clocks, and
 the balance put the partitions' flops about 0.5 ns after the top's. The
 clock root therefore balances the two itself. The partitions' flops, each
 counted from its ``clk`` pin by the partition's own mean latency from its
-flow report, and the top's flops are brought to the later of the two, with
-1.7 ns more on the top's own flops (``CLOCK_ROOT_LEAD``). The buffers that
-this puts behind the top's mux are the early points from which the deskew
-SRAMs at the column's north end are clocked.
+flow report, and the top's flops are all brought to one common arrival. It
+is the later of the partitions' earliest and the top's own flops' earliest
+plus 1.7 ns (``CLOCK_ROOT_LEAD``), so the lead delays every group alike and
+costs insertion, not skew or stagger. The buffers that this puts behind the
+top's mux are the early points from which the deskew SRAMs at the column's
+north end are clocked.
 
 In test mode ``u_reg_mux`` passes ``scan_clk[0]`` with group 0's mux, so
 the register file shifts and captures with the top's sample flops. Its tree
