@@ -2551,7 +2551,12 @@ Static drop was not analysed yet. By hand, at 210 mA, each of the 33 VDD
 straps carries 6.4 mA over 2037 um of 16 um TopMetal2 (1.85 ohm), a drop of
 about 5.9 mV or 0.49% for a load spread along it. Each bus carries at most
 21 mA over the 330 um between a tap and the midpoint to the next (0.30 ohm),
-about 0.26%. These two leave 0.65% of the top's 1.4% for its lower layers.
+about 0.26%. These two leave 0.37% of the top's 1.12% for its lower layers.
+
+The drop limits are the 2% of the supply at 1.25 times the eight-track
+workload's power, measured at the workload's own power: 1.4% / 1.25 =
+1.12% at the top and 0.6% / 1.25 = 0.48% in the partition. The shift
+workload is held to the same figures.
 
 Scan chains
 ~~~~~~~~~~~

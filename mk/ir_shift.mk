@@ -62,7 +62,7 @@ ir-shift-bad-case:
 	! $(call ir_shift_drop,rdc_pair,$(IR_SHIFT_BAD)/off_grid,$(IR_SHIFT_RANDOM),$(IR_SHIFT_CASES)/off_grid.toml) \
 	  > $(IR_SHIFT_BAD)/off_grid.log 2>&1 && grep 'lies on no wire' $(IR_SHIFT_BAD)/off_grid.log
 	! $(call ir_shift_drop,rdc_pair,$(IR_SHIFT_BAD)/one_corner,$(IR_SHIFT_RANDOM),$(IR_SHIFT_CASES)/one_corner.toml) \
-	  > $(IR_SHIFT_BAD)/one_corner.log 2>&1 && grep 'V against 0.6%' $(IR_SHIFT_BAD)/one_corner.log
+	  > $(IR_SHIFT_BAD)/one_corner.log 2>&1 && grep 'V against 0.48%' $(IR_SHIFT_BAD)/one_corner.log
 	$(call ir_shift_activity,rdc_pair,$(IR_SHIFT_BAD)/zero_fill,$$(cat $(IR_SHIFT_CASES)/zero_fill.options))
 	! $(call ir_shift_drop,rdc_pair,$(IR_SHIFT_BAD)/zero_fill,$(IR_SHIFT_BAD)/zero_fill/window.json,signoff/rdc_pair.toml) \
 	  > $(IR_SHIFT_BAD)/zero_fill.log 2>&1 && grep 'not those of random fill' $(IR_SHIFT_BAD)/zero_fill.log

@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 48000                  # twice the planned 24,000 of the top's own logic
 
 [limits]
-ir_drop_pct = 1.4              # the top's share of the 2% supply drop
+ir_drop_pct = 1.12             # the top's 1.4% of the 2% drop at 1.25 times the workload's power
 
 [routing]
 top_layer = "TopMetal2"
@@ -61,3 +61,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_msps"
 min = 1200                     # eight tracks at one sample a cycle of 150 MHz
+
+[[goal]]
+figure = "die_area_um2"
+max = 7000000                  # the whole outline within 7 mm2, which binds before 62% utilization

@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 56000                  # twice the planned 28,000 of one partition
 
 [limits]
-ir_drop_pct = 0.6              # the partition's share of the 2% supply drop
+ir_drop_pct = 0.48             # the partition's 0.6% of the 2% drop at 1.25 times the workload's power
 
 [routing]
 top_layer = "TopMetal1"
