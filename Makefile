@@ -380,15 +380,30 @@ ci-flow:
 
 # SIGN-OFF
 # Every level from its RTL to GDS, a whole sign-off run of each, then the
-# project's own checks on the final layouts. It runs outside CI.
-.PHONY: signoff
+# project's own checks on the final layouts. It runs outside CI. The sign-off
+# runs write their figures to runs/signoff.csv, and each step's time is
+# printed.
+SIGNOFF_STEPS := layouts pair-signoff top-signoff own-checks sim-checks ir-shift
+
+.PHONY: signoff signoff-layouts signoff-pair-signoff signoff-top-signoff
 signoff:
-	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco
 	@failed=0; \
-	signoff run signoff/rdc_pair.toml -j $(NUM_CORES) || failed=1; \
-	signoff run signoff/annecy_rdc.toml -j $(NUM_CORES) || failed=1; \
-	$(MAKE) --no-print-directory own-checks sim-checks ir-shift || failed=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  target=$$step; case $$step in layouts|pair-signoff|top-signoff) target=signoff-$$step;; esac; \
+	  $(MAKE) --no-print-directory $$target || { failed=1; echo "=== $$step FAILED"; }; \
+	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
 	exit $$failed
+
+signoff-layouts:
+	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco
+
+signoff-pair-signoff:
+	signoff run signoff/rdc_pair.toml --record -j $(NUM_CORES)
+
+signoff-top-signoff:
+	signoff run signoff/annecy_rdc.toml --record -j $(NUM_CORES)
 
 -include mk/sim.mk
 -include mk/checks.mk
