@@ -2810,6 +2810,16 @@ capture constraints, frees ``scan_en`` with the test pins' budget of 0 to
 one shift period later and hold at the launch edge. A run in which
 ``scan_en`` reaches no timed endpoint fails.
 
+A sixth mode, ``switch_shift``, times the same change after a shift, where
+the groups' edges differ. It reads the shift constraints and frees
+``scan_en``. For hold, ``scan_en`` changes 5.1 ns after group 4's edge at
+the pin, the earliest that the interface allows, and each flop is checked
+against its own group's last shift edge. For setup, every group's next edge
+comes one shift period after the change, so ``scan_en`` is launched at each
+group's edge and taken one period later by that group alone. The run records
+where its window opens, and a window that opens later than 5.1 ns fails.
+Both switch modes list the worst setup and hold slack of each group.
+
 Arrivals at the clock pins are taken midway between early and late, as the
 port budgets count them. The clock tree check leaves out the SRAMs, whose
 clocks are advanced on purpose, and reports their arrivals apart. Clock

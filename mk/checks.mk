@@ -123,6 +123,12 @@ own-bad-cases:
 	  --block-netlist $(PAIR_NETLIST) --block-spef $(PAIR_SPEFS) \
 	  --block-lef $(word 1,$(PAIR_VIEWS)) --block-liberty slow=$(word 2,$(PAIR_VIEWS))
 	! $(PYTHON) scripts/flat_checks.py timing --out $(CHECKS_BUILD)/flat_bad_switch --modes switch --corners slow
+	! $(PYTHON) scripts/flat_checks.py timing --out tests/cases/flat_switch/late_window --modes switch_shift --corners slow
+	$(PYTHON) scripts/flat_checks.py run --out $(CHECKS_BUILD)/flat_bad_switch_shift --modes switch_shift --corners slow \
+	  --switch-start 1.0 --top-netlist $(TOP_NETLIST) --top-spef $(TOP_SPEFS) \
+	  --block-netlist $(PAIR_NETLIST) --block-spef $(PAIR_SPEFS) \
+	  --block-lef $(word 1,$(PAIR_VIEWS)) --block-liberty slow=$(word 2,$(PAIR_VIEWS))
+	! $(PYTHON) scripts/flat_checks.py timing --out $(CHECKS_BUILD)/flat_bad_switch_shift --modes switch_shift --corners slow
 	! $(PYTHON) scripts/hold_share.py --level annecy_rdc=$(BAD_INPUTS)/top.v rdc_pair=$(BAD_INPUTS)/block.v \
 	  --copies rdc_pair=4
 	! $(PYTHON) scripts/scan_chains.py --def $(BAD_INPUTS)/mixed_tail.def --pair-def $(BAD_INPUTS)/block.def

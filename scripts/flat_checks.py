@@ -19,14 +19,16 @@ CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
-MODES = ("func", "bist", "shift", "capture", "switch")
-CONSTRAINTS = {"switch": "capture"}
+MODES = ("func", "bist", "shift", "capture", "switch", "switch_shift")
+SWITCHES = ("switch", "switch_shift")
+CONSTRAINTS = {"switch": "capture", "switch_shift": "shift"}
 MEASURE = {"func": ["scripts/clock_tree_report.tcl"], "shift": ["scripts/stagger.tcl"]}
 
 # LIMITS (ns)
 INSERTION = 5.1
 SKEW = 0.7
 STAGGER = 2.0
+SWITCH_START = 5.1  # scan_en after the latest shift edge at the pins
 
 
 class CannotJudge(Exception):
@@ -60,7 +62,8 @@ def session(arguments, mode, corner):
     common = dict(os.environ,
                   FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder), FLAT_TOP=arguments.top,
                   FLAT_SDC=str(ROOT / "flow" / "constraints" / f"{arguments.top}.{CONSTRAINTS.get(mode, mode)}.sdc"),
-                  FLAT_SPEF=arguments.top_spef.get(corner, ""), FLAT_BUDGETS=str(folder / "references.txt"))
+                  FLAT_SPEF=arguments.top_spef.get(corner, ""), FLAT_BUDGETS=str(folder / "references.txt"),
+                  FLAT_SWITCH_START=str(arguments.switch_start))
     view = dict(common, FLAT_ROLE="view", FLAT_LEFS=" ".join(lefs),
                 FLAT_LIBERTY=" ".join(liberty + [arguments.block_liberty[corner]]),
                 FLAT_NETLISTS=arguments.top_netlist, FLAT_BLOCK_SPEFS="", FLAT_MEASURE="")
@@ -166,7 +169,7 @@ class Report:
 
 def judge_timing(arguments, report):
     for mode, corner, path in sessions(arguments.out, arguments.modes, arguments.corners):
-        switch = mode == "switch"
+        switch = mode in SWITCHES
         found = {}
         endpoints = {}
         for words in read_lines(path / "timing.txt"):
@@ -175,6 +178,9 @@ def judge_timing(arguments, report):
             elif words[0] == "reference" and len(words) == 3:
                 start = "the clock's edge" if words[2] == "edge" else words[2]
                 report.lines.append(f"info  {mode} {corner}: budgets on {words[1]} count from {start}")
+            elif words[0] == "arrival" and len(words) == 4:
+                report.lines.append(f"info  {mode} {corner}: {words[1]} reaches that pin from "
+                                    f"{float(words[2]):.3f} to {float(words[3]):.3f} ns")
             elif words[0] in ("setup", "hold") and words[1:] == ["none"]:
                 if not switch:
                     raise CannotJudge(f"{mode} at {corner} has no timed {words[0]} path")
@@ -187,9 +193,15 @@ def judge_timing(arguments, report):
                 report.lines.append(f"info  {mode} {corner}: scan_en reaches {int(words[2])} pins {words[1]}")
             elif switch and words[0] == "untimed" and len(words) >= 2:
                 found["untimed"] = words[1:]
+            elif switch and words[0] == "group" and len(words) == 5 and words[1] in ("setup", "hold"):
+                report.lines.append(f"info  {mode} {corner}: {words[1]} slack {float(words[3]):+.3f} ns "
+                                    f"on {words[2]} at {words[4]}")
+            elif mode == "switch_shift" and words[0] == "window" and len(words) == 3:
+                found["window"] = (words[1], float(words[2]))
             else:
                 raise CannotJudge(f"{path / 'timing.txt'}: unread line '{' '.join(words)}'")
         keys = ["cells", "unannotated", "setup", "hold"] + (["untimed"] if switch else [])
+        keys += ["window"] if mode == "switch_shift" else []
         for key in keys:
             if key not in found:
                 raise CannotJudge(f"{path / 'timing.txt'} has no {key} line")
@@ -212,6 +224,11 @@ def judge_timing(arguments, report):
             slack, endpoint = found[check]
             report.figure(f"flat_{check}_{mode}_{corner}_ns", slack)
             report.item(slack >= 0, f"{mode} {corner}: {check} slack {slack:+.3f} ns at {endpoint}")
+        # A window that opens later than the interface's would prove less.
+        if mode == "switch_shift":
+            clock, start = found["window"]
+            report.item(start <= SWITCH_START, f"{mode} {corner}: scan_en changes from {start:.3f} ns after "
+                                               f"{clock}'s edge at the pins (at most {SWITCH_START})")
         if switch:
             untimed = int(found["untimed"][0])
             example = f", such as {found['untimed'][1]}" if untimed else ""
@@ -351,6 +368,8 @@ def main():
     runner.add_argument("--instances", nargs="+", default=[f"u_pair{index}" for index in range(4)])
     runner.add_argument("--jobs", type=int, default=2)
     runner.add_argument("--timeout", type=int, default=3600, help="seconds a session may take")
+    runner.add_argument("--switch-start", type=float, default=SWITCH_START,
+                        help="ns from the latest shift edge at the pins to the change of scan_en")
     for name in JUDGES:
         commands.add_parser(name, help=f"judge the {name} of a finished run")
     for command in commands.choices.values():

@@ -209,13 +209,36 @@ if {[catch {
   # 0 to 5.0 ns after group 0's edge. With one scan clock for all groups, setup
   # then counts to the next edge one shift period later and hold to the launch
   # edge, and only the paths from scan_en are reported.
-  set switch [expr {$::env(FLAT_MODE) eq "switch"}]
-  if {$switch} {
+  set switch [expr {$::env(FLAT_MODE) in {switch switch_shift}}]
+  if {$::env(FLAT_MODE) eq "switch"} {
     set scan_enable [get_ports scan_en]
     unset_case_analysis $scan_enable
     set outside [at_mean_arrival [lindex $group_clocks 0]]
     set_input_delay {*}$outside -max 5.0 $scan_enable
     set_input_delay {*}$outside -min 0.0 $scan_enable
+  }
+
+  # SCAN ENABLE SWITCH AFTER A SHIFT
+  # The switch_shift mode reads the shift constraints, whose group edges differ.
+  # Hold: scan_en changes no earlier than FLAT_SWITCH_START after the latest
+  # edge at the pins, group 4's, and each flop's check is against its own
+  # group's last shift edge. Setup: every group's next edge comes one shift
+  # period after the change, so each group launches scan_en at its own edge
+  # and captures it one period later, and the other groups' launches are cut.
+  if {$::env(FLAT_MODE) eq "switch_shift"} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set latest [lindex $group_clocks end]
+    set_input_delay -clock $latest -min $::env(FLAT_SWITCH_START) -add_delay $scan_enable
+    foreach clock $group_clocks {
+      set_input_delay -clock $clock -max 0.0 -add_delay $scan_enable
+      foreach other $group_clocks {
+        if {$other ne $clock} {
+          set_false_path -setup -from [get_clocks $clock] -through $scan_enable -to [get_clocks $other]
+        }
+      }
+    }
+    puts $out "window $latest $::env(FLAT_SWITCH_START)"
   }
 
   dict for {clock reference} $budgets {
@@ -236,12 +259,21 @@ if {[catch {
   foreach {check side} {setup max hold min} {
     set worst {}
     set timed {}
+    set by_clock {}
     foreach path_end [find_timing_paths {*}$from -path_delay $side -group_path_count $count -sort_by_slack] {
       set slack [get_property $path_end slack]
       set endpoint [get_full_name [get_property $path_end endpoint]]
       dict set timed $endpoint 1
       if {$worst eq {} || $slack < [lindex $worst 0]} {
         set worst [list $slack $endpoint]
+      }
+      if {$switch} {
+        if {[catch {get_full_name [get_property $path_end endpoint_clock]} clock]} {
+          set clock unclocked
+        }
+        if {![dict exists $by_clock $clock] || $slack < [lindex [dict get $by_clock $clock] 0]} {
+          dict set by_clock $clock [list $slack $endpoint]
+        }
       }
     }
     if {$worst eq {}} {
@@ -250,11 +282,25 @@ if {[catch {
       puts $out [format "%s %.4f %s" $check {*}$worst]
     }
     if {$switch} {
+      foreach clock [lsort [dict keys $by_clock]] {
+        puts $out [format "group %s %s %.4f %s" $check $clock {*}[dict get $by_clock $clock]]
+      }
       puts $out "endpoints $check [dict size $timed]"
       set timed_$check $timed
     }
     report_checks {*}$from -path_delay $side -group_path_count 10 -sort_by_slack \
       -fields {slew capacitance} -digits 3 > [file join $out_dir $check.rpt]
+  }
+
+  # ARRIVAL AT THE REFERENCE PINS
+  # Asked only once the paths are timed: the timer crashed on an arrival asked
+  # of a design that it had not yet timed.
+  dict for {clock reference} $budgets {
+    set pin [lindex $reference 1]
+    if {$pin ne "edge"} {
+      set pin [get_pins $pin]
+      puts $out [format "arrival %s %.4f %.4f" $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
   }
 
   # REACH OF SCAN ENABLE
