@@ -773,8 +773,29 @@ The switch of ``scan_en`` is timed with the five clocks in phase, as in
 capture. Where the groups' edges differ, as in shift, the last shift edge of
 every group must have reached all of its flops before ``scan_en`` changes:
 it may change no earlier than 5.1 ns (the clock insertion limit) after the
-latest rising edge of any group at the pins, and no later than 10.1 ns after
-it, and the next rising edge of every group must come at least one shift
-period (20 ns) after that change. This holds on the way into capture and
-back into shift. The resets change only in capture, where the clocks meet
-that rule by themselves.
+latest rising edge of any group at the pins (group 4's in shift), and no
+later than 10.1 ns after it, and the next rising edge of every group must
+come at least one shift period (20 ns) after that change. This holds on the
+way into capture and back into shift. The resets change only in capture,
+where the clocks meet that rule by themselves.
+
+Windows at the pins
+~~~~~~~~~~~~~~~~~~~
+
+The tables below give each group's clock arrival at its flops and the
+windows at the pins that follow from the budgets above. They are written by
+``make test-windows`` from the flat timing run on the signed-off layouts of
+both levels (runs/14), with extracted parasitics and the 5% derates at the
+slow and fast corners.
+
+- An input may change from the early arrival at the budget's reference pin
+  to its late arrival plus the budget.
+- An output is stable from its budget before the early arrival at the
+  reference pin to the late arrival there, around the next edge of group 0.
+- In shift the inputs of groups 1 to 4 count from the edge at the pin, and
+  so does the switch of ``scan_en`` after a shift, so they need no arrival.
+
+A tester cannot tell the corner, so it must keep to the column for both
+corners, where the two windows overlap.
+
+.. include:: test_windows.inc

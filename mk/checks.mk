@@ -79,6 +79,13 @@ own-clock-tree: own-flat
 own-stagger: own-flat
 	$(PYTHON) scripts/flat_checks.py stagger --out $(FLAT)
 
+# TEST WINDOWS
+# The interface's tables of clock arrivals and test windows at the pins, from
+# the flat run's shift and capture timing.
+.PHONY: test-windows
+test-windows: own-flat
+	$(PYTHON) scripts/test_windows.py --out $(FLAT) --target doc/test_windows.inc
+
 # HOLD BUFFERS
 own-hold-share: top-estimate
 	$(PYTHON) scripts/hold_share.py --level annecy_rdc=$(TOP_NETLIST) rdc_pair=$(PAIR_NETLIST) --copies rdc_pair=4
