@@ -541,20 +541,28 @@ by hand.
        falls right after that edge at the pin would make their last shift
        take functional data. The switch mode times only capture clocking.
      - serious
-     - The interface now lets ``scan_en`` change only from 5.1 ns (the
+     - Closed. The interface lets ``scan_en`` change only from 5.1 ns (the
        insertion limit) to 10.1 ns after the latest edge at the pins, with
-       every next edge 20 ns after the change. No timing run checks the
-       switch in shift clocking; the rule rests on the insertion figure.
-     - flat clock tree check (insertion at most 4.460 ns), flat switch
-       mode for capture clocking; open for a run in shift clocking
+       every next edge 20 ns after the change. The flat run's
+       ``switch_shift`` mode times that change in shift clocking, against
+       each group's own last shift edge at its flops and with 20 ns to each
+       group's next edge.
+     - ``make own-timing`` (``switch_shift`` mode, bad cases
+       ``tests/cases/flat_switch/late_window`` and a window opening 1.0 ns
+       after the edge, which misses hold by 1.006 ns). On runs/14's
+       layouts hold is +3.094 ns (slow) and +4.166 ns (fast), both in
+       ``u_pair3``, and setup +16.533 ns and +18.467 ns
    * - C35
      - The windows count from a group's mean clock arrival, which the
        interface does not give, so a tester cannot place its strobes at the
        pins from it.
      - minor
-     - Open. The arrivals depend on the layout; the flat run reports them
-       (``timing.txt``, reference lines).
-     - none yet
+     - Closed. The interface gives each group's clock arrival at its flops
+       and the windows at the pins at both corners and common to both, in
+       tables written from the flat run.
+     - ``make test-windows`` on runs/14's layouts: the narrowest common
+       windows are 0.92 ns (inputs of 3.0 ns in capture) and 1.52 ns
+       (``m_axis_tdata`` and ``m_axis_tvalid``)
    * - C36
      - The scan test section gave no window for the functional ports in
        the test modes, which the test constraints budget at 3.0, 3.6 and
