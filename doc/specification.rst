@@ -2825,6 +2825,14 @@ Hold repair names each buffer it inserts ``hold<N>``. Any delay cell
 (``sg13g2_dlygate*``) under another name counts as a hold cell as well.
 Standard-cell area leaves out fill and decap, as utilization does.
 
+The limit of 2% is read at each level, over that level's own standard-cell
+area, because each level is laid out, signed off and handed on by itself. The
+share over the whole design, with the partition counted four times, is given
+beside it and is not what the limit reads. On the layouts of runs/14
+(``make own-hold-share``) the top holds 2.44% and the partition 0.20%, which
+is 0.46% over the whole design, so the top alone misses the limit. Run 17
+sorts the top's hold cells by the paths they serve.
+
 A tail's domain is found by tracing each flop's clock pin back through
 buffers, inverters and clock gates to a mux of the clock root:
 ``u_reg_mux`` is ``clk_reg`` and ``g_group[0].u_mux`` is ``clk_sample``.
