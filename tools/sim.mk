@@ -2,6 +2,3 @@
 SCAN_SHIFT   := tools/scan_shift.sh
 NETLIST_BIST := tools/netlist_bist.sh
 EQUIVALENCE  := tools/eqcheck.sh
-
-.PHONY: eqcheck
-eqcheck: equivalence
