@@ -3313,8 +3313,8 @@ value in the reference, such as a case with no default, may take any value.
 The partition has one clock. The top lists its three clocks, so glitches on
 clocks and resets and the crossings are left to the crossing checks, and its
 four partitions are black boxes compared at their pins. The SRAMs are
-compared at their pins. ``make eqcheck`` is the same target under the name
-that CI calls.
+compared at their pins. ``make equivalence`` runs the proof at both levels,
+and CI calls it.
 
 .. list-table::
    :header-rows: 1

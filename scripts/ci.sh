@@ -42,7 +42,7 @@ step "partition bench" signoff_step build/ci/rdc_pair_bench \
   signoff/rdc_pair.toml --only lock,design,bench
 step "layout flow and its checks" make --no-print-directory ci-flow
 step "netlist simulations and loop latency" make --no-print-directory sim-checks
-step "equivalence of the last netlist" make --no-print-directory eqcheck
+step "equivalence of the last netlist" make --no-print-directory equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
