@@ -110,11 +110,21 @@ define hand_off
 	cp $(2) $(BUILD)/$(1)/$(3)
 endef
 
+# STAMPS
+# stamp NAME FILES TEXT: build/flow/stamps/NAME, rewritten only when the
+# content of FILES or TEXT changes. Stages depend on stamps rather than on the
+# checkout's files, whose dates are those of the checkout, so a fresh clone on
+# a restored build folder reruns nothing whose inputs are the same.
+STAMPS := $(FLOW_BUILD)/stamps
+stamp = $(STAMPS)/$(1)$(if $(shell $(ROOT)/scripts/stamp.sh $(STAMPS)/$(1) $(if $(3),--text '$(3)') \
+  $(2) || echo failed),$(error $(1) stamp: an input cannot be read))
+
 # LAYOUT STAGES
 # Each stage leaves its database in the results folder. A stage's result
-# depends on the stage before it and on the scripts that the stage reads, so
-# make starts again from the stage that changed. prefix-redo-STAGE runs one
-# stage again after a change of settings.
+# depends on the stage before it and on the stamp of the scripts and settings
+# that the stage reads, so make starts again from the stage whose inputs
+# changed. The level's config.mk holds settings of every stage and counts
+# from the floorplan on. prefix-redo-STAGE runs one stage again.
 FLOORPLAN_SCRIPTS           := flow/floorplan.py flow/hooks/floorplan.tcl flow/hooks/tracks.tcl \
                                 flow/hooks/fastroute.tcl flow/scan_swap.tcl
 FLOORPLAN_SCRIPTS_rdc_pair   := flow/pdn_pair.tcl
@@ -137,18 +147,20 @@ $(2)-fill: $$($(2)_RESULTS)/5_route.odb
 $(2)-final: $$($(2)_RESULTS)/6_final.odb
 $(2)-gds: $$($(2)_RESULTS)/6_final.gds
 
-$$($(2)_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/synth/$(1).v $(call level_sdc,$(1)) $(FLOORPLAN_SCRIPTS) \
-    $(FLOORPLAN_SCRIPTS_$(1))
+$$($(2)_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/synth/$(1).v \
+    $(call stamp,$(1)_floorplan,flow/$(1)/config.mk $(call level_sdc,$(1)) $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_SCRIPTS_$(1)))
 	$(PYTHON) flow/floorplan.py $(1) --build $(FLOW_BUILD) $(3)
 	$(call hand_over,$(1))
 	$(call stage,$(1),floorplan,do-1_synth do-floorplan)
 
-$$($(2)_RESULTS)/3_place.odb: $$($(2)_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(1))
+$$($(2)_RESULTS)/3_place.odb: $$($(2)_RESULTS)/2_floorplan.odb \
+    $(call stamp,$(1)_place,$(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$(1)))
 	$(call stage,$(1),place,do-place)
 	$(call layout_views,$(1),3_place)
 	$(call hand_off,$(1),$$($(2)_RESULTS)/3_place.def,placed.def)
 
-$$($(2)_RESULTS)/4_cts.odb: $$($(2)_RESULTS)/3_place.odb $(call level_sdc,$(1)) $(CTS_SCRIPTS)
+$$($(2)_RESULTS)/4_cts.odb: $$($(2)_RESULTS)/3_place.odb \
+    $(call stamp,$(1)_cts,$(call level_sdc,$(1)) $(CTS_SCRIPTS),$(CTS_TOOL_ARGS))
 	$(call stage,$(1),cts,do-cts)
 
 $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb
@@ -196,7 +208,8 @@ TOP_CELL_AREA_ESTIMATE ?= 504000
 .PHONY: pair-synth pair-counts pair-views
 pair-synth: $(FLOW_BUILD)/rdc_pair/synth/rdc_pair.v
 
-$(FLOW_BUILD)/rdc_pair/synth/rdc_pair.v: $(SYNTH_SOURCES_rdc_pair) $(SYNTH_SDC_rdc_pair) $(SYNTH_TCL)
+$(FLOW_BUILD)/rdc_pair/synth/rdc_pair.v: \
+    $(call stamp,rdc_pair_synth,$(SYNTH_SOURCES_rdc_pair) $(SYNTH_SDC_rdc_pair) $(SYNTH_TCL))
 	$(call synth_netlist,rdc_pair,synth,)
 	$(call hand_off,rdc_pair,$@,synth.v)
 
@@ -233,8 +246,8 @@ $(PAIR_ABSTRACT)/rdc_pair_slow.lib: $(pair_RESULTS)/$(PAIR_VIEWS_FROM).odb
 top-synth: $(FLOW_BUILD)/annecy_rdc/synth/annecy_rdc.v
 
 # The partition's pins are timed by its views.
-$(FLOW_BUILD)/annecy_rdc/synth/annecy_rdc.v: $(SYNTH_SOURCES_annecy_rdc) $(SYNTH_SDC_annecy_rdc) $(SYNTH_TCL) \
-    $(PAIR_ABSTRACT)/rdc_pair_slow.lib
+$(FLOW_BUILD)/annecy_rdc/synth/annecy_rdc.v: $(PAIR_ABSTRACT)/rdc_pair_slow.lib \
+    $(call stamp,annecy_rdc_synth,$(SYNTH_SOURCES_annecy_rdc) $(SYNTH_SDC_annecy_rdc) $(SYNTH_TCL))
 	$(call synth_netlist,annecy_rdc,synth,)
 	$(call hand_off,annecy_rdc,$@,synth.v)
 
@@ -264,7 +277,8 @@ $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(top_RESULTS)/6_final.gds
 	  > $(FLOW_BUILD)/annecy_rdc/eco_extraction.log 2>&1 || { tail -20 $(FLOW_BUILD)/annecy_rdc/eco_extraction.log; exit 1; }
 	test -f $@ && test -f $(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+    $(call stamp,annecy_rdc_eco,flow/eco.tcl)
 	mkdir -p $(ECO_RESULTS)
 	cp $(top_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(top_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
@@ -338,16 +352,16 @@ define flow_check
 endef
 
 # The partition's own clock latency, to which the top pads each partition's
-# clock (flow/clock_root.tcl), comes from the same report, which is replaced
-# only when its content changes.
+# clock (flow/clock_root.tcl), comes from the same report. The top's clock
+# tree follows the report's stamp, not the report, because make -n takes a
+# report that is kept when unchanged as remade. The stamp changes with the
+# partition's views, which resynthesize the top anyway.
 $(FLOW_BUILD)/rdc_pair/clock_latency.stamp: $(pair_RESULTS)/$(PAIR_VIEWS_FROM).odb
 	$(call flow_report,rdc_pair)
+	test -f $(FLOW_BUILD)/rdc_pair/clock_latency.rpt
 	touch $@
 
-$(FLOW_BUILD)/rdc_pair/clock_latency.rpt: $(FLOW_BUILD)/rdc_pair/clock_latency.stamp
-	@test -f $@
-
-$(top_RESULTS)/4_cts.odb: $(FLOW_BUILD)/rdc_pair/clock_latency.rpt
+$(top_RESULTS)/4_cts.odb: $(FLOW_BUILD)/rdc_pair/clock_latency.stamp
 
 pair-flow-check:
 	$(call flow_check,rdc_pair,--clock-name clk)
