@@ -20,6 +20,7 @@ help:
 	@echo "pair-views: the partition's LEF and timing views from its latest stage"
 	@echo "pair-check top-check pair-early top-early pair-flow-check top-flow-check"
 	@echo "ci-flow: every level as far as it goes, then all the checks"
+	@echo "pictures: both final layouts coloured by unit, into doc/img"
 
 # SOURCES
 # Each level reads the files of its design description, as sign-off does, or
@@ -403,6 +404,24 @@ signoff:
 	signoff run signoff/annecy_rdc.toml -j $(NUM_CORES) || failed=1; \
 	$(MAKE) --no-print-directory own-checks sim-checks ir-shift || failed=1; \
 	exit $$failed
+
+# PICTURES
+# Each level's final layout with its cells coloured by unit, for the README.
+# PICTURE_BUILD may name another build folder, which is only read.
+PICTURE_BUILD ?= $(BUILD)
+PICTURE_CLOCK_rdc_pair   := clk
+PICTURE_CLOCK_annecy_rdc := clk_sample
+PICTURE_WIDTH_rdc_pair   := 1000
+PICTURE_WIDTH_annecy_rdc := 800
+PICTURE_LEFS_rdc_pair    := $(CELL_LEF) $(LEFS_rdc_pair)
+PICTURE_LEFS_annecy_rdc  := $(CELL_LEF) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) \
+                            $(PICTURE_BUILD)/flow/rdc_pair/abstract/rdc_pair.lef
+
+.PHONY: pictures
+pictures:
+	$(foreach level,rdc_pair annecy_rdc,QT_QPA_PLATFORM=offscreen $(PYTHON) flow/unit_picture.py $(level) \
+	  --def $(PICTURE_BUILD)/$(level)/final.def $(foreach lef,$(PICTURE_LEFS_$(level)),--lef $(lef)) \
+	  --clock-pin $(PICTURE_CLOCK_$(level)) --width $(PICTURE_WIDTH_$(level)) -o doc/img/$(level)_units.png &&) true
 
 -include mk/sim.mk
 -include mk/checks.mk
