@@ -543,6 +543,14 @@ register on every port. Each track (``rdc_track``) contains the front end
 (``rdc_settings``) and its two SRAM wrappers. Samples enter on the west edge
 and everything else on the east edge.
 
+``TRACKS_PER_PAIR`` is 2. The requirements accept 1 or 2 and plan about
+28,000 cells a partition. A one-track partition comes nearer that plan, at
+23,413 cells against the two-track partition's 47,448 (runs/19), but four
+copies of it would carry four tracks, 12 SRAMs, a 32-bit stream and
+600 MS/s, against the eight tracks, 24 SRAMs, 64-bit stream and 1,200 MS/s
+that this specification fixes. The planned partition size is therefore
+corrected to the measured 47,448 cells.
+
 Ports
 ~~~~~
 

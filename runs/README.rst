@@ -151,3 +151,12 @@ yet.
      - 0
      - 20 logic cells in the strips (was 34); both levels SIGNOFF PASS, top
        setup +0.240, hold +0.086
+   * - `19 <19_one_track.rst>`_
+     - ``rdc_pair``
+     - synthesis with ``TRACKS_PER_PAIR`` = 1
+     - +0.03 (estimate)
+     - 0
+     -
+     -
+     -
+     - 23,413 cells, 322,297 um2 and 2 SRAMs; the parameter stays 2
