@@ -1,0 +1,472 @@
+ANNECY-RDC integration notes
+============================
+
+ANNECY-RDC is delivered as one hard block, ``annecy_rdc``, with the four
+copies of its partition ``rdc_pair`` merged into its GDS. The chip places it
+as a macro, meets it at its edge pins and at ten supply taps on its north
+edge, and times it by its Liberty views. These notes give what the chip must
+provide and what it may assume. The ports' behaviour is specified in
+``doc/interface.rst`` and the design in ``doc/specification.rst``.
+
+Unless a row names another source, figures come from the layouts signed off
+in run 14 (``runs/14_top_placement.rst``, built from commit 7628de0). Figures
+marked "own checks" come from the project's own checks of that run
+(``make own-checks``, ``make ir-shift``). The final release run will refresh
+them.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff``, one folder per
+level. It reads the final databases and the sign-off runs as they stand and
+never starts a layout stage, so a missing database ends it with a message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - source
+   * - layout
+     - ``annecy_rdc.gds``, partitions merged in
+     - the GDS that the sign-off configuration reads (``signoff/*.toml``,
+       ``[files]``)
+   * - abstract
+     - ``annecy_rdc.lef``
+     - written from the top's final database (the ECO variant)
+   * - timing
+     - ``annecy_rdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one timer run a corner on the final database, with sign-off's
+       parasitics of that corner and the functional constraints
+   * - netlist
+     - ``annecy_rdc.v``, and ``annecy_rdc.pg.v`` with the supply pins
+     - written from the DEF that sign-off reads, without fill cells
+   * - parasitics
+     - ``annecy_rdc_slow.spef``, ``annecy_rdc_fast.spef``
+     - the sign-off run's own extraction at its two corners
+   * - constraints
+     - ``annecy_rdc.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,
+       ``.bist.sdc``
+     - each mode's file as sign-off reads it, written out whole by the
+       timer on the final database at the slow corner
+
+The ``rdc_pair`` folder holds the same views of the partition. Its LEF and
+Liberty are the ones that the top and its sign-off read (``make
+pair-views``), made from the partition's flow constraints.
+``manifest.txt`` lists every file with its corner, mode, checksum and the
+commit that last changed the flow's sources. It is written only when the
+sign-off run of each level judged exactly the DEF of the database and every
+handed-off file that the run read, and when the run's own sources are
+unchanged in the checkout.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` runs ``make handoff-check`` before the manifest:
+
+- the top's LEF against the DEF of its database, for the size, every pin's
+  direction and use, and every pin shape, supply taps included,
+- each of the top's Liberty views against the timer on the database at the
+  view's corner, for every setup, hold and clock-to-output arc at the ports,
+  at zero transition and no external load.
+
+``make handoff-bad-cases`` shows each check failing on a damaged view
+(``tests/cases/handoff``): a LEF 2 um too wide, a moved pin, a missing
+supply pin, a setup arc shifted by 50 ps, a missing arc, slow delays in the
+fast view, a truncated timer run, and a sign-off report of another layout.
+
+On the run-14 layouts we get:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - typical
+     - fast
+   * - port arcs compared
+     - 968
+     - 968
+     - 968
+   * - largest difference, checks and earliest delays
+     - 2.2 ps
+     - 0.6 ps
+     - 0.7 ps
+   * - largest difference, latest clock to output
+     - 10.1 ps
+     - 4.1 ps
+     - 2.5 ps
+
+The LEF matched its DEF in size (3332.64 x 2087.82 um) and in all 254 pins.
+The latest clock-to-output arcs sit 4 to 10 ps above the timer's arrival at
+the slow corner, for a reason we have not traced, so the check allows 12 ps
+on them and 5 ps elsewhere. The manifest was not written: the top's
+``final.gds`` in the signed-off build was written again at 06:56, after the
+sign-off run had judged it, by a rerun of the top's stages. Its DEF is
+unchanged, but a GDS records the time at which it was written, so its
+checksum no longer matches. The partition's views passed the same test. The
+top's sign-off must be run again on the current GDS, or the judged GDS
+restored, before the views are released.
+
+Notes on the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The views are made from the functional mode. ``test_mode`` and
+  ``scan_en`` are held at 0, so the views have no arcs for them. Test modes
+  are timed with the block's own constraint files.
+- Clock latency inside the block is part of every arc, measured from the
+  clock pin with an ideal edge there. The clock pins also carry the tree's
+  insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+- Setup and hold arcs carry the block's 5% derates, and the delay arcs
+  carry none, so the chip applies its own variation to the delay arcs.
+- Neither kind carries clock uncertainty, which the chip adds.
+- The resets have ordinary setup arcs to the clock that takes them, without
+  the one-period bound of the block's own constraints, and no hold arcs.
+- The SDC files refer to register clock pins inside the block
+  (``-reference_pin``) for the port budgets, so they serve the block alone
+  and not a chip netlist that renames its instances.
+
+Die and pins
+------------
+
+The die is 3332.64 x 2087.82 um (6.958 mm2). The chip places it with each
+edge facing the partner of its pins, the samples west toward the ADCs, the
+stream east toward the formatter, and the register port and test pins south
+toward the controller and the test pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - place (um)
+   * - west
+     - ``adc_data[47:0]``, ``adc_valid[7:0]``, each track's at the height of
+       its partition
+     - Metal3
+     - y 229.53 to 1975.05
+   * - east
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``, in bit
+       order
+     - Metal3
+     - y 937.65 to 992.25
+   * - south, west end
+     - ``clk_reg``, ``clk_sample``
+     - Metal2
+     - x 12.72 and 15.60
+   * - south, west end
+     - ``scan_clk[4:0]``, ``scan_in[19:0]``
+     - Metal2
+     - x 45.36 to 68.40
+   * - south, west end
+     - ``test_mode``, ``sample_rst_n``, ``scan_en``
+     - Metal2
+     - x 145.20, 146.16 and 249.84
+   * - south, under the top column
+     - ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - Metal2
+     - x 2642.16 to 2882.16
+   * - south, under the top column
+     - ``scan_out[19:0]``
+     - Metal2
+     - x 2780.40 to 3301.68
+   * - north
+     - ``VDD`` and ``VSS``, five taps each
+     - TopMetal2
+     - see "Supply"
+
+Signal pins are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2
+(``clk_reg`` and ``clk_sample`` 0.40 x 0.50 um), at the die edge. Inputs
+are modelled as driven by ``sg13g2_buf_4``. Outputs are loaded with 10 fF,
+and the stream's with 20 fF, so a longer chip wire needs a repeater near the
+pin.
+
+Keep-outs and layers
+~~~~~~~~~~~~~~~~~~~~
+
+The LEF blocks every layer from Metal1 to TopMetal2 over the whole die. The
+block's signals use Metal2 to TopMetal1, and TopMetal2 carries its supply
+straps, north buses and taps. The chip must route nothing over the block
+and must meet each pin from outside the die edge on the pin's own layer.
+The partitions inside use Metal1 to Metal5 and TopMetal1 only, which the
+top's own routing and grid cover.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS`` (1.08 V at the slow
+corner, 1.20 V typical). The SRAMs' array supply joins ``VDD`` inside. The
+chip feeds it only through the ten taps on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - tap centres, x (um)
+     - tap
+   * - ``VDD``
+     - 332.40, 937.20, 1642.80, 2348.40, 2953.20
+     - 16 x 8 um on TopMetal2, y 2079.82 to 2087.82
+   * - ``VSS``
+     - 382.80, 987.60, 1693.20, 2398.80, 3003.60
+     - as ``VDD``
+
+Inside the edge, each tap drops onto a 16 um TopMetal2 bus along the north
+edge, VDD centred 18 um and VSS 36 um below the edge, and the
+vertical TopMetal2 straps of the block's grid run into them. The chip's
+grid must meet all ten taps from the north, each with a TopMetal2 connection
+at least as wide as the tap, so that the current divides as in the IR
+analysis below, which puts the sources at the buses below the taps. A tap
+left open raises the drop of its neighbours' straps, and the analysis does
+not cover that.
+
+IR drop and power
+~~~~~~~~~~~~~~~~~
+
+The static drop limit of 2% of the supply is shared between the levels at
+1.25 times the workload's power: 1.12% at the top and 0.48% in the
+partition, measured at the workload's own power. The chip's drop from its
+bumps to the taps is outside these figures and adds to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - power
+     - top drop
+     - partition drop
+     - source
+   * - eight-track read, all adaptation running
+     - 287.0 mW (63.1 mW in the partition's own run)
+     - 0.86% (10.36 mV)
+     - 0.25% (3.00 mV)
+     - sign-off, run 14
+   * - 50 MHz shift, random fill
+     - 244.1 mW, of which 51.0 mW in each partition
+     - 0.670% (8.04 mV on VDD)
+     - 0.139% (1.67 mV on VSS)
+     - own checks (``make ir-shift``), run 14
+
+Shift draws nearly as much as function because every flop toggles, so the
+stagger below spreads it over five edges.
+
+Clocks
+------
+
+All three clocks enter at the southwest corner, beside the front end's clock
+generator, and meet the six test clock muxes there. The three are
+asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - clocks
+   * - ``clk_sample``
+     - south, x 15.60
+     - 6.666 ns
+     - the top's sample domain and all four partitions
+   * - ``clk_reg``
+     - south, x 12.72
+     - 13.333 ns
+     - the register file
+   * - ``scan_clk[g]``
+     - south, x 45.36 to 49.20
+     - 20 ns, test mode only
+     - group 0 is the top and the register file, group g + 1 is
+       ``u_pair<g>``
+
+Latency and skew, at the pin to the registers, from the signed-off layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - source
+   * - ``clk_sample``, mean arrival at the top's registers
+     - 4.364 ns
+     - 2.785 ns
+     - 1.921 ns
+     - sign-off, run 14
+   * - ``clk_reg``, mean arrival
+     - 4.124 ns
+     - 2.646 ns
+     - 1.858 ns
+     - sign-off, run 14
+   * - ``scan_clk[0]`` in shift and capture, mean arrival
+     - 4.251 ns
+     - 2.708 ns
+     - 1.873 ns
+     - sign-off, run 14
+   * - ``clk_sample`` insertion over both levels (latest register)
+     - 4.460 ns
+     -
+     - 1.945 ns
+     - own checks, run 14
+   * - ``clk_sample`` skew over 23,001 registers of both levels
+     - 0.516 ns
+     -
+     - 0.252 ns
+     - own checks, run 14
+
+The limits are 5.1 ns of insertion and 0.7 ns of skew. The SRAMs' clocks are
+taken earlier on purpose (2.65 to 3.19 ns slow, 1.11 to 1.37 ns fast) and
+are left out of the skew.
+
+The port budgets below count from the mean arrival at the block's own
+registers, not from the pin. The ADCs and the formatter must therefore be
+clocked with the same insertion as the block (the first rows of the table
+above), or the chip must take the difference out of its own share of the
+budget.
+
+Shift stagger
+~~~~~~~~~~~~~
+
+In shift ``scan_clk[g]`` rises at 4g ns and falls at 4g + 1 ns, so no edge
+draws more than a fifth of the flops' current. Each group passes its own
+mux and the same tree as ``clk_sample`` below it, so the stagger reaches
+the flops intact. The tester must keep the edges at the pins as given, and
+a chip clock path that skews one group against another eats into the
+margin below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - rising edge at the flops, slow
+     - rising edge at the flops, fast
+   * - 0
+     - 3,538
+     - 3.954 to 4.582 ns
+     - 1.736 to 1.994 ns
+   * - 1
+     - 5,020
+     - 7.789 to 8.400 ns
+     - 5.613 to 5.869 ns
+   * - 2
+     - 5,020
+     - 11.728 to 12.332 ns
+     - 9.578 to 9.831 ns
+   * - 3
+     - 5,020
+     - 15.676 to 16.275 ns
+     - 13.577 to 13.830 ns
+   * - 4
+     - 5,020
+     - 19.717 to 20.320 ns
+     - 17.595 to 17.849 ns
+
+The least gap between edges of different groups at the flops is 2.572 ns
+slow and 2.759 ns fast against the 2 ns required (own checks, run 14). The
+tester's windows for every test port are in the "Scan test" section of the
+interface specification, with its table of test windows.
+
+Port budgets
+------------
+
+Each budget is the external delay allowed outside the block, counted from
+the mean clock arrival at the block's registers. Every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func and bist
+     - shift and capture
+     - input (ns)
+     - output (ns)
+   * - ``adc_data``, ``adc_valid``
+     - ``clk_sample``
+     - the group of the track's partition
+     - 3.0
+     -
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``
+     - ``clk_sample``
+     - group 0
+     - 3.6
+     - 3.6
+   * - ``reg_*``
+     - ``clk_reg``
+     - group 0
+     - 5.5
+     - 5.5
+   * - ``scan_in``
+     - ``clk_sample`` (unused)
+     - the group before the partition's in shift, group 0 in capture
+     - 3.0
+     -
+   * - ``scan_out``
+     - ``clk_sample`` and ``clk_reg`` (unused)
+     - group 0
+     -
+     - 3.0, test 5.0
+   * - ``scan_en``
+     - held at 0
+     - group 0, at a switch between shift and capture
+     - 5.0
+     -
+   * - ``sample_rst_n``, ``reg_rst_n``
+     - asynchronous
+     - held at 1 in shift, group 0 in capture
+     - test 5.0
+     -
+
+What the block assumes of its neighbours:
+
+- ADCs. One 6-bit two's complement sample per track and a valid bit, on
+  ``clk_sample``, with no back-pressure. The ratio of symbol period to
+  sample period lies between 1 + 2^-8 and 1.10, as the interface
+  specification states.
+- Formatter. An AXI4-Stream sink on ``clk_sample``. The block holds
+  ``m_axis_tvalid`` and data until the transfer, and never waits for
+  ``m_axis_tready`` before raising valid. Skew and stall together must stay
+  within the budget of the interface specification (8,225 bits), or the
+  block flushes and acquires again.
+- Controller. A request and acknowledge port on ``clk_reg``. The controller
+  holds ``reg_req`` and its fields until it samples ``reg_ack``, which lasts
+  one cycle.
+
+Resets
+------
+
+``sample_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
+through two-flop synchronizers in their own domains. Each must stay low for
+at least 16 cycles of its own clock (107 ns and 213 ns), alone or together,
+with both clocks running throughout. A reset of one domain leaves the other
+running. What each reset clears, and the reload that follows a sample reset,
+are given in the "Resets" section of the interface specification. In test
+mode the synchronizers are bypassed, and the resets change only in capture,
+within the window of group 0.
+
+Scan and memory BIST
+--------------------
+
+The block has 20 chains of 1,158 to 1,187 flops, 23,618 flops in all. Chain
+c = 5p + j starts at ``scan_in[c]``, runs through partition p's chain j and
+ends in a tail of the top's own flops at ``scan_out[c]``. Tails 0 to 3 of
+each partition hold flops of the sample domain and tail 4 flops of the
+register domain.
+
+To shift, the tester holds ``test_mode`` at 1 and ``scan_en`` at 1 and
+drives the five scan clocks with the stagger above, at most 50 MHz. To
+capture, it lowers ``scan_en`` and gives all five clocks one waveform
+(rising at 0 and falling at 10 ns of the 20 ns period). ``scan_en`` changes
+only between the two, under the rule of the interface specification, and
+``test_mode`` changes only while no clock runs. ``make scan-shift`` shifts
+every chain of the final netlists with the functional ports at random (run
+14, all 20 chains intact).
+
+Memory BIST is a functional mode. With ``test_mode`` at 0 and both clocks
+running, a write of 1 to ``BIST_CTRL[0]`` tests all 24 SRAMs at the sample
+rate. ``BIST_STATUS`` shows busy for 264,210 cycles of ``clk_sample``
+(1.76 ms), then done and the fail flag. The stream stays flushed meanwhile,
+and every setting must be written again afterwards. The final netlists pass
+on all 24 SRAMs with the model's signatures (``make netlist-bist``).
