@@ -439,6 +439,7 @@ pictures:
 	  --clock-pin $(PICTURE_CLOCK_$(level)) --width $(PICTURE_WIDTH_$(level)) -o doc/img/$(level)_units.png &&) true
 
 -include mk/sim.mk
+-include mk/handoff.mk
 -include mk/checks.mk
 
 # The top's final layout is the ECO's.
