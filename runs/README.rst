@@ -151,6 +151,15 @@ yet.
      - 0
      - 20 logic cells in the strips (was 34); both levels SIGNOFF PASS, top
        setup +0.240, hold +0.086
+   * - `15 <15_logic_area.rst>`_
+     - ``rdc_pair``
+     - logic area trial to detailed placement, not carried
+     - -0.07 placed
+     - -0.37 placed
+     -
+     -
+     -
+     - 75.5% placed utilization (was 78.3%), 4,848 flops (was 5,020)
    * - `19 <19_one_track.rst>`_
      - ``rdc_pair``
      - synthesis with ``TRACKS_PER_PAIR`` = 1
