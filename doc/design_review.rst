@@ -225,9 +225,12 @@ are listed in ``signoff/pending`` or in the README's open items.
      - serious
      - Operating conditions in the interface: ``R`` between 1 + 2^-8 and
        1.10, ``kp_shift`` at least 4, the count in valid cycles. The
-       specification gives the three-step argument.
-     - front-end unit bench latency run at the reset shifts; a case at
-       ``R`` = 1.10 with the integrator at its limit is open
+       specification gives the three-step argument. Closed: at ``R`` = 1.10
+       with the integrator saturated every symbol took 10 or 11 cycles.
+     - ``make loop-latency``: front-end unit bench ``latency`` at the reset
+       shifts, and ``latency_limit`` at ``R`` = 1.10 with the integrator at
+       its limit (2,058 symbols, 807 at 11 cycles, none above, no loss of
+       lock); at ``R`` = 1.5 the same run gives 12 and fails
    * - C2
      - Top scan tails of 149 flops cannot all stay in one clock domain: the
        register file alone has 615 ``clk_reg`` flops, so a tail steps from

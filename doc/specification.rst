@@ -2268,12 +2268,27 @@ cases. Every cycle it compares ``sym_valid``, ``sym_q``, ``sym_e``,
      - 3,000
      - six copies of the design beside the compared one, each given one
        phase step or one changed sample
+   * - ``latency_limit``
+     - 4,000
+     - ``R`` 1.10 and a tape 3.1% slow, which asks for more than the
+       integrator's span, so the integrator stays at its upper limit
+       (loaded there at cycle 10 to save the climb)
 
 In ``latency`` the phase steps change the phase at a strobe just after a
 bubble, and the loop's response came after 8, 8 and 7 cycles, the 8 where
 the previous decision was 0. Changed samples first moved the phase after 9,
-9 and 8 cycles. The bench requires the smallest of each to be 7 and 8. Each
-case runs in under 0.1 s after a build of about 15 s.
+9 and 8 cycles. The bench requires the smallest of each to be 7 and 8.
+
+A changed sample shows the latency only where its symbol's timing error
+changes, so ``latency_limit`` counts every symbol instead. Each strobed point
+takes the valid-cycle number of its older sample, and its symbol reaches the
+slicer in the fourth ``sym_valid`` after its own symbol advance. The count
+runs from that sample to the ``sym_valid`` cycle whose phase update carries
+the symbol's kick. In every cycle the bench also checks that the phase moves
+by the step, by -1 in a bubble and by the kick as "Timing loop" gives them,
+so a kick that lands late fails the run. It requires at least 500 symbols
+with the integrator at its limit, a worst count of 11, a best of 10 and no
+``lol_event``. Each case runs in under 0.1 s after a build of about 15 s.
 
 Test signal
 -----------
@@ -3286,7 +3301,8 @@ points and counts the cycles to the first phase correction that differs. The
 older sample of the interpolated pair entered two cycles before the changed
 one, so the script adds two (see "Timing loop latency"). It prints the worst
 count as ``FIGURE loop_latency_cycles`` against the limit of 11, and the best
-one as the full-rate figure.
+one as the full-rate figure. It then runs ``latency_limit``, at the top of the
+operating range with the integrator saturated, and prints its worst count.
 
 .. list-table::
    :header-rows: 1
@@ -3300,6 +3316,16 @@ one as the full-rate figure.
    * - ``loop_latency_cycles`` (one bubble inside the loop)
      - 11
      - 11
+   * - ``loop_latency_limit_cycles`` (``R`` 1.10, integrator at its limit)
+     - 11
+     - 11
+
+In ``latency_limit``, 1,251 of the 2,058 symbols with the integrator at its
+limit took 10 cycles and 807 took 11, and none took more. The run passes
+inside the operating conditions only. A copy of the case at ``R`` 1.5 with
+the integrator at its limit (written by hand into the build folder, not kept)
+gave 12 cycles and failed, and the sed edit
+``tests/cases/sim/loop_two_cycles_late.sed`` fails both runs.
 
 Equivalence
 ~~~~~~~~~~~

@@ -6,8 +6,10 @@
 # The latency run counts, for a changed sample, the cycles from its entry to
 # the first phase correction that it causes. The older sample of the
 # interpolated pair entered two cycles before, so the figure adds two. The
-# limit of 11 cycles is the specification's. --edit applies a sed script to a
-# copy of the RTL, for the bad case.
+# run at the integrator's limit counts every symbol from its older sample to
+# its phase update, at RATIO 1.10 with the integrator saturated. The limit of
+# 11 cycles is the specification's. --edit applies a sed script to a copy of
+# the RTL, for the bad case.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -68,4 +70,15 @@ echo "FIGURE loop_latency_cycles $((worst + INTERPOLATOR_DELAY))"
 
 [ $((worst + INTERPOLATOR_DELAY)) -le $LIMIT ] || fail "$((worst + INTERPOLATOR_DELAY)) cycles, limit $LIMIT"
 [ $status -eq 0 ] || fail "the testbench failed, see $build/run.log"
+
+# RUN AT THE INTEGRATOR'S LIMIT
+timeout 120 "$build/obj/frontend_tb" +test=latency_limit > "$build/limit.log" 2>&1
+status=$?
+grep -E '^latency at' "$build/limit.log"
+limit_worst=$(sed -nE "s/^latency at the integrator's limit: .*, worst ([0-9]+)$/\1/p" "$build/limit.log")
+[ -n "$limit_worst" ] || fail "no latency in $build/limit.log"
+echo "FIGURE loop_latency_limit_cycles $limit_worst"
+
+[ "$limit_worst" -le $LIMIT ] || fail "$limit_worst cycles at the integrator's limit, limit $LIMIT"
+[ $status -eq 0 ] || fail "the run at the integrator's limit failed, see $build/limit.log"
 echo "loop_latency: PASS"

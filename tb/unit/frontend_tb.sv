@@ -251,6 +251,146 @@ module frontend_tb;
     return result;
   endfunction
 
+  // LOOP AT THE INTEGRATOR'S LIMIT
+  // Every cycle the phase must move as the timing loop is specified, with the
+  // kick of the slicer's symbol in its sym_valid cycle. Each strobed point
+  // carries the valid-cycle number of its older sample (x0), and the symbol
+  // that it becomes reaches the slicer in the fourth sym_valid after its own.
+  // The latency counts valid cycles from x0 to the phase update, and is
+  // taken only while the integrator sits at its upper limit.
+  localparam int LIMIT_FROM   = 1000;   // the loop has settled by then
+  localparam int LIMIT_CYCLES = 11;
+  localparam int LIMIT_MIN_SYMBOLS = 500;
+  localparam logic signed [INTEG_W-1:0] INTEG_LIMIT = {1'b0, {(INTEG_W-1){1'b1}}};
+
+  int              advances;
+  int              point_x0 [$];
+  int              points;
+  int              symbols;
+  int              latency_counts [16];
+  int              latency_worst;
+  int              limit_symbols;
+  logic [Q_W-1:0]  previous_e;
+  logic [1:0]      previous_d;
+  logic [TAU_W-1:0] tau_before;
+  logic signed [TAU_W+3:0] tau_wanted;
+  int              loop_errors;
+  int              lol_seen;
+
+  function automatic logic signed [31:0] scale(input logic signed [31:0] value, input logic [3:0] shift);
+    return (((value <<< 9) >>> shift) + 1) >>> 1;
+  endfunction
+
+  function automatic logic signed [31:0] ternary(input logic [1:0] decision);
+    return decision == 2'b01 ? 1 : decision == 2'b11 ? -1 : 0;
+  endfunction
+
+  task automatic limit_reset();
+    advances      = 0;
+    points        = 0;
+    symbols       = 0;
+    previous_e    = '0;
+    previous_d    = '0;
+    point_x0.delete();
+  endtask
+
+  // Before the clock edge: tags and the phase that the edge must give
+  task automatic limit_before(input int cycle);
+    logic signed [31:0] step;
+    logic signed [31:0] increment;
+    logic signed [31:0] kick;
+    logic signed [31:0] timing_error;
+    logic               advance;
+    logic               strobe;
+
+    tau_before = dut.u_timing_loop.tau;
+    if (!rst_n) begin
+      limit_reset();
+      return;
+    end
+    advance = in_valid && enable;
+    strobe  = !tau_before[TAU_W-1];
+
+    // Latency of the symbol that the slicer shows now
+    if (sym_valid && enable) begin
+      if (symbols >= 3 && symbols - 3 < points) begin
+        int latency;
+        latency = advances + int'(advance) - point_x0[0];
+        void'(point_x0.pop_front());
+        if (cycle >= LIMIT_FROM && $signed(integ_state) == INTEG_LIMIT) begin
+          limit_symbols++;
+          latency_counts[latency < 15 ? latency : 15]++;
+          if (latency > latency_worst) latency_worst = latency;
+        end
+      end
+      symbols++;
+    end
+
+    // Tags of the point that the second register takes now
+    if (advance) begin
+      if (strobe) begin
+        point_x0.push_back(advances - 3);
+        points++;
+      end
+      advances++;
+    end
+
+    // Phase after the edge
+    step = 32'(ratio) + ($signed(integ_state) >>> 8);
+    if (step < 32'sh10000) step = 32'sh10000;
+    if (step > 32'sh1FFFF) step = 32'sh1FFFF;
+    increment = !advance ? 0 : strobe ? step - 32'sh10000 : -32'sh10000;
+    kick = 0;
+    if (sym_valid && enable) begin
+      timing_error = $signed(sym_e) * ternary(previous_d) - $signed(previous_e) * ternary(sym_d);
+      kick = scale(timing_error, kp_shift);
+      previous_e = sym_e;
+      previous_d = sym_d;
+    end
+    tau_wanted = $signed({1'b0, tau_before}) + increment + kick;
+    if (tau_wanted < 0) tau_wanted = 0;
+    if (tau_wanted > 32'sh1FFFF) tau_wanted = 32'sh1FFFF;
+  endtask
+
+  // After the clock edge
+  task automatic limit_after(input int cycle);
+    if (!rst_n) return;
+    if (lol_event) lol_seen++;
+    if ({1'b0, dut.u_timing_loop.tau} !== tau_wanted[TAU_W:0]) begin
+      loop_errors++;
+      if (loop_errors <= 10) begin
+        $display("cycle %0d: phase 0x%05h after 0x%05h, loop gives 0x%05h", cycle,
+                 dut.u_timing_loop.tau, tau_before, tau_wanted[TAU_W-1:0]);
+      end
+    end
+  endtask
+
+  task automatic limit_report();
+    int fastest;
+    fastest = 1000;
+    for (int latency = 0; latency < 16; latency++) begin
+      if (latency_counts[latency] > 0 && latency < fastest) fastest = latency;
+    end
+    $display("latency at the integrator's limit: %0d symbols, %0d at 10 cycles, %0d at 11, worst %0d",
+             limit_symbols, latency_counts[10], latency_counts[11], latency_worst);
+    if (loop_errors != 0) begin
+      $error("%0d cycles in which the phase did not follow the loop", loop_errors);
+      mismatches++;
+    end
+    if (limit_symbols < LIMIT_MIN_SYMBOLS) begin
+      $error("only %0d symbols with the integrator at its limit", limit_symbols);
+      mismatches++;
+    end
+    if (latency_worst > LIMIT_CYCLES || fastest != 10) begin
+      $error("loop latency %0d to %0d cycles, limit %0d", fastest, latency_worst, LIMIT_CYCLES);
+      mismatches++;
+    end
+    if (lol_seen != 0) begin
+      $error("loss of lock raised %0d times inside the operating conditions", lol_seen);
+      mismatches++;
+    end
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
@@ -261,8 +401,8 @@ module frontend_tb;
       vectors[index] = '1;
     end
     $readmemh($sformatf("tests/cases/frontend/%s.hex", test), vectors);
-    if (test == "load") begin
-      $readmemh("tests/cases/frontend/load.loads.hex", loads);
+    if (test == "load" || test == "latency_limit") begin
+      $readmemh($sformatf("tests/cases/frontend/%s.loads.hex", test), loads);
     end
     cycles = 0;
     while (cycles < MAX_CYCLES && vectors[cycles] != '1) begin
@@ -283,6 +423,12 @@ module frontend_tb;
       inject_cycle[probe] = -1;
       counts[probe]       = -1;
     end
+    limit_reset();
+    limit_symbols = 0;
+    latency_worst = 0;
+    loop_errors   = 0;
+    lol_seen      = 0;
+    foreach (latency_counts[latency]) latency_counts[latency] = 0;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
@@ -290,12 +436,22 @@ module frontend_tb;
       if (test == "latency") begin
         inject(cycle);
       end
+      if (test == "latency_limit") begin
+        #1 limit_before(cycle);
+      end
       @(posedge clk);
       #0.1;
       check(cycle, vectors[cycle]);
       if (test == "latency") begin
         observe(cycle);
       end
+      if (test == "latency_limit") begin
+        limit_after(cycle);
+      end
+    end
+
+    if (test == "latency_limit") begin
+      limit_report();
     end
 
     if (test == "latency") begin

@@ -36,7 +36,7 @@ WORD_BITS = sum(width for _, width in FIELDS)
 LOAD_FIELDS = (("coef_load", 200), ("gain_load", 16), ("integ_load", 20))
 LOAD_BITS = sum(width for _, width in LOAD_FIELDS)
 
-RUNS = ("lock", "half_rate", "freeze", "load", "latency")
+RUNS = ("lock", "half_rate", "freeze", "load", "latency", "latency_limit")
 
 
 def pack(fields, values):
@@ -237,9 +237,24 @@ def run_latency():
     return stimulus
 
 
+def run_latency_limit():
+    # RATIO at the top of the operating range (1.10) and a tape 3.1% slower,
+    # which asks for more than the integrator's span, so the loop holds the
+    # integrator at its upper limit and makes up the rest with kicks. The
+    # integrator is loaded at the limit at the start to save the climb.
+    ratio = 1.10
+    ratio_error = 0.031
+    signal = channel.generate(4100, seed=106, ratio=ratio, ratio_error=ratio_error,
+                              phase=3.0 * ratio * (1.0 + ratio_error) - 3.0)
+    stimulus = Stimulus(4000, signal["samples"], round(ratio * 65536))
+    stimulus.load(10, frontend.RESET_COEF, frontend.RESET_GAIN, (1 << 19) - 1)
+    stimulus.feed()
+    return stimulus
+
+
 def main():
     builders = {"lock": run_lock, "half_rate": run_half_rate, "freeze": run_freeze,
-                "load": run_load, "latency": run_latency}
+                "load": run_load, "latency": run_latency, "latency_limit": run_latency_limit}
     digits = (WORD_BITS + 3) // 4
     load_digits = (LOAD_BITS + 3) // 4
     for name in RUNS:
