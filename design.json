@@ -90,7 +90,8 @@
       "+test=bist",
       "+test=deskew",
       "+test=valid",
-      "+test=flutter"
+      "+test=flutter",
+      "+test=jump"
     ]
   },
   "spec": "doc/specification.rst",

@@ -606,9 +606,12 @@ raised the case below. It is kept here with the review's own rows.
        no beat came. The model, given the same samples cycle by cycle, decides the
        same bits.
      - minor
-     - None in the design. The interface gives no time within which a
-       track recovers from a jump in its signal. The bench checks the
-       restart with the samples held across the register reset, as a
-       stopped tape holds them. A rule in the interface is open.
-     - bench ``resets``: register reset at the hold row, then every beat
-       of the new search against the model
+     - None in the design. Closed by a rule in the interface ("Recovery
+       after a jump"): a jump of at most 0.2 T with an amplitude step of at
+       most 10% is recovered within 500 samples, with no bit lost or added.
+       The specification derives the time from the loop's constants and
+       confirms it with the model. The replayed rows of the register reset
+       jump further than that, so ``resets`` still restarts at the hold row.
+     - bench ``resets`` (restart at the hold row); bench ``jump``: every
+       decision outside the recovery window against the bit sent. With
+       track 0 jumping 0.45 T (``+jump_case=jump_beyond``) it fails

@@ -70,6 +70,29 @@ sample. Outside them the block keeps running but the loop latency is not
 bounded. A step clamped at 1.0, or a backward phase wrap of a quarter sample or
 more, sets the track's sticky loss-of-lock bit.
 
+Recovery after a jump
+~~~~~~~~~~~~~~~~~~~~~
+
+A jump is a step in the phase of a track's signal, its symbol instants moving
+by a fraction of the symbol period T, with or without a step in its
+amplitude, while the tape speed and the bits go on. Under the operating
+conditions above, with ``LOOP_SHIFT`` and ``ADAPT_SHIFT`` at their reset
+values, a locked track recovers from a jump of at most 0.2 T with an
+amplitude step of at most 10%:
+
+- every symbol that lies 500 valid samples or more after the jump is decided
+  as it would be without the jump, so a signal that the track decoded
+  without error before the jump is decoded without error again,
+- no decision is lost or added, so the stream stays aligned.
+
+Decisions of symbols from 100 samples before the jump to 500 after it may be
+wrong. No recovery time is given for a larger jump. From about a quarter of a
+symbol the timing loop can settle one symbol away, and the track then stays
+one bit off the other tracks until the stream stops and acquires again. The
+gain takes several thousand symbols to follow an amplitude step, but a step of
+10% leaves every level clear of the slicer's thresholds, so the decisions do
+not wait for it.
+
 Output stream
 -------------
 
@@ -612,8 +635,9 @@ sample domain is out of reset.
 The pushed reset values clear ``TRACK_ENABLE`` and ``ACQUIRE``, so every
 track stops with its timing loop, phase and adapted values as they were. A
 track decodes again, once enabled, only after its timing loop has locked to
-the signal that then arrives, and no bound is given for a signal that jumps
-across the stop. The stream's restart after a register reset is defined for
+the signal that then arrives. Where the signal jumps across the stop, the
+track recovers as "Recovery after a jump" states, and no bound is given for a
+larger jump. The stream's restart after a register reset is defined for
 samples that run on continuously from the stop. After the tape has been
 moved, the sample domain must be reset as well.
 

@@ -2203,6 +2203,82 @@ where the detector balances the extra ISI. The error is mostly the interpolator'
 No case raised ``lol_event``. Over 60 starts at 0.45, 0.5 and 0.55 samples
 off with seeds 100 to 119, the slowest lock took 2,166 samples.
 
+Recovery after a jump
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface's recovery time of 500 samples follows from the loop's
+constants at the reset shifts. The kick is ``te`` x 2^-12 sample and the
+integrator's share of the step moves by ``te`` x 2^-18 sample a symbol. On
+the test signal the detector gives ``te`` of about 118 per sample of phase
+error near lock (the mean over 2,500 symbols at offsets of -0.1 and +0.1
+sample, with the loop held open by ``kp_shift`` 15 and adaptation frozen).
+So the proportional path takes 0.029 of the error away each symbol, and the
+loop has a natural frequency of sqrt(2^-18 x 118) = 0.021 per symbol and a
+damping of 0.029 / (2 x 0.021) = 0.69. A phase step settles to 2% in
+4 / (0.69 x 0.021) = 275 symbols, about 300 samples at ``R`` 1.10. An
+amplitude of 0.9 lowers the detector's gain in proportion, to 305 symbols or
+335 samples, and 500 samples leave about half of that again as margin.
+
+The gain moves by ``e d`` / 16 in 2^-14 a symbol. An amplitude error ``a``
+gives ``e d`` of about 128 ``a`` on the half of the symbols whose level is not
+0, so the gain follows a step with a time constant of about 4,100 symbols.
+The rule therefore bounds the decisions and not the gain. Above a quarter of
+a symbol the loop may settle one symbol away, because the detector balances
+0.06 to 0.07 T after the symbol instants and a jump toward that side comes
+near the half-symbol point, where the detector has no slope.
+
+``python3 -m model.recovery`` runs the front end and detector models on one
+track of the test signal (noise 0.8 ADC steps). Each run locks for 4,000
+samples, jumps, and compares the decisions with the bits sent for 5,000
+samples more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R``
+     - jump (T)
+     - amplitude
+     - seeds
+     - runs
+     - result
+   * - 1.03125
+     - +-0.2
+     - 1.0
+     - 0 to 2
+     - 6
+     - no wrong decision after the jump
+   * - 1 + 2^-8, 1.10
+     - +-0.15, +-0.2
+     - 1.0, 1.1
+     - 20 to 27
+     - 128
+     - no wrong decision after the jump
+   * - 1 + 2^-8, 1.10
+     - +-0.2
+     - 0.9
+     - 30 to 37
+     - 32
+     - no wrong decision within 500 samples, two single noise errors 2,316
+       and 2,917 samples after the jump
+   * - 1 + 2^-8, 1.10
+     - +-0.15, +-0.2
+     - 0.8
+     - 20 to 27
+     - 64
+     - two slips, both at 1 + 2^-8, otherwise right from 290 samples on
+   * - 1 + 2^-8, 1.03125, 1.10
+     - +-0.25
+     - 1.0
+     - 10 to 15
+     - 36
+     - two slips
+   * - 1.03125
+     - +-0.45
+     - 1.0
+     - 10 to 15
+     - 12
+     - eight slips, and one run with a quarter of its decisions wrong
+
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
@@ -3004,6 +3080,14 @@ Cases
      - 8,192 bits between the first and the last track's marks, and hold
        rows at which the first track holds 8,264 bits and 8,265 bits after
        its mark with four beats taken
+   * - ``jump``
+     - 6,500
+     - ``R`` 1.10, skew up to 300 bits, one sector of 4,200 bits; at row
+       3,000 every track's signal jumps by 0.15 or 0.2 T, later or earlier,
+       and its amplitude steps by 0.9, 1.0 or 1.1
+   * - ``jump_beyond``
+     - 6,500
+     - as ``jump``, with track 0 jumping by 0.45 T, for the bad case
 
 The signal has an amplitude of 10 ADC steps, and the noise is Gaussian
 with 0.8 steps of standard deviation unless the table gives another figure.
@@ -3115,25 +3199,38 @@ Runs
      - Every beat against the model, and loss of lock set on tracks 6 and
        7 only.
      - R6
+   * - ``jump``
+     - Every beat against the model, and every decision outside each
+       track's recovery window against the bit sent (the interface's
+       "Recovery after a jump"). ``gen.py`` writes the bits sent at the
+       model's decision positions (``jump.sent.hex``) and the window, from
+       100 samples before the jump to 500 after it, and stops if the model
+       breaks the rule. At least 1,000 decisions of every track must
+       follow the window (2,405 to 2,658 came).
+     - V1
 
 A register reset keeps each track's timing and adaptation state, and the
 bench's rows start again from the first, so after the mid-traffic register
-reset a track meets a jump in its signal. The specification gives no time
-within which a track recovers from such a jump, and in the model some
-tracks do not recover within the case. The stream's restart after a
-register reset is therefore checked at the hold row, where the samples
-stop and start again as a stopped tape does, so that the decisions after
-it are still the model's.
+reset a track meets a jump in its signal that can be larger than the
+recovery rule covers, and in the model some tracks do not recover within
+the case. The stream's restart after a register reset is therefore checked
+at the hold row, where the samples stop and start again as a stopped tape
+does, so that the decisions after it are still the model's. The rule itself
+is checked by ``jump``. Its bad case is ``+test=jump +jump_case=jump_beyond``,
+which fails on track 0 with 1,348 errors, the first
+``track 0: decision 3188 is not the bit sent``. It is run by hand with the
+bench that sign-off builds, because a failing run cannot stand in the
+sign-off list.
 
 Each review finding that the bench does not cover is covered elsewhere, as
 the design review lists: the loop latency (R3, S2) by the front end's
 unit bench, the single-track sizing (R13) by elaboration, and the floorplan,
 clock, scan and power findings by their scripts. Built by Verilator 5.046
-at -O1, as sign-off builds the bench, the ten runs take 6.6 s of processor
-time, of which BIST takes 2.8 s.
+at -O1, as sign-off builds the bench, the ten runs before ``jump`` take
+6.6 s of processor time, of which BIST takes 2.8 s, and ``jump`` takes 0.3 s.
 
 The partition is tested where it stands, in this bench. Its design
-description runs seven of the ten runs (``workload``, ``resets`` with seed
+description runs seven of the eleven runs (``workload``, ``resets`` with seed
 5, ``settings``, ``bist``, ``valid``, ``flutter`` and ``deskew``), which
 reach its settings control, BIST port and resets.
 

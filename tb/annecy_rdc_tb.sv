@@ -71,6 +71,7 @@ module annecy_rdc_tb;
   localparam int INFO_LIVE        = 32;  // reset-default live values, five words as low and high halves
   localparam int INFO_STALL_ROW   = 48;  // deskew: hold row at which the leading track fills its room exactly
   localparam int INFO_OVER_ROW    = 49;  // deskew: hold row at which it has one decision more
+  localparam int INFO_JUMP        = 50;  // jump: 8 words, first position of the recovery window << 16, first after it
 
   // DUT PORTS
   logic        clk_sample;
@@ -688,6 +689,31 @@ module annecy_rdc_tb;
     end
   endtask
 
+  // RECOVERY AFTER A JUMP
+  // Outside each track's recovery window every decision must be the bit sent.
+  bit          check_sent;
+  logic [31:0] sent_bits [TRACKS * BIT_WORDS];
+  int          window_first [TRACKS];
+  int          window_end [TRACKS];
+  int          sent_after [TRACKS];
+
+  initial check_sent = 1'b0;
+
+  task automatic check_sent_byte(input int track, input int position, input logic [7:0] data);
+    for (int i = 0; i < 8; i++) begin
+      int bit_position;
+      logic [31:0] word;
+      bit_position = position + i;
+      if (bit_position >= window_first[track] && bit_position < window_end[track]) continue;
+      word = sent_bits[track * BIT_WORDS + bit_position / 32];
+      checks++;
+      if (bit_position >= window_end[track]) sent_after[track]++;
+      if (data[7 - i] !== word[31 - bit_position % 32])
+        fail($sformatf("track %0d: decision %0d is not the bit sent (recovery window %0d to %0d)", track,
+                       bit_position, window_first[track], window_end[track]));
+    end
+  endtask
+
   task automatic check_beat(input logic [63:0] data);
     if (stream_armed) begin
       take_candidates();
@@ -709,6 +735,7 @@ module annecy_rdc_tb;
           kept++;
         end
       end
+      if (check_sent && kept == 1) check_sent_byte(t, candidate_position[t][0] - 8, data[8 * t +: 8]);
       if (kept == 0 && candidates[t] > 0) begin
         fail($sformatf("beat %0d, track %0d: byte 0x%02h, model 0x%02h at bit %0d", beats_checked, t,
                        data[8 * t +: 8], decision_byte(t, candidate_position[t][0]), candidate_position[t][0]));
@@ -1627,6 +1654,36 @@ module annecy_rdc_tb;
     check_lol(info[INFO_LOL][7:0]);
   endtask
 
+  // JUMP
+  // In mid-sector every track's signal jumps in phase, and on some tracks in
+  // amplitude. Every beat is compared with the model, and every decision
+  // outside the recovery window with the bit sent. +jump_case=jump_beyond
+  // gives track 0 a jump that the rule does not cover, which must fail.
+  task automatic run_jump();
+    string name;
+    if (!$value$plusargs("jump_case=%s", name)) name = "jump";
+    start_from_reset();
+    load_case(name);
+    $readmemh({"tests/cases/bench/", name, ".sent.hex"}, sent_bits);
+    for (int t = 0; t < TRACKS; t++) begin
+      window_first[t] = int'(info[INFO_JUMP + t][31:16]);
+      window_end[t]   = int'(info[INFO_JUMP + t][15:0]);
+      sent_after[t]   = 0;
+      checks++;
+      if (window_end[t] <= 0) fail($sformatf("track %0d: no recovery window in the case", t));
+    end
+    check_sent = 1'b1;
+    configure_case();
+    run_case_checked();
+    check_sent = 1'b0;
+    for (int t = 0; t < TRACKS; t++) begin
+      checks++;
+      if (sent_after[t] < 1000) fail($sformatf("track %0d: only %0d decisions after its recovery window reached the stream", t, sent_after[t]));
+    end
+    $display("jump: decisions after the recovery window %0d %0d %0d %0d %0d %0d %0d %0d", sent_after[0], sent_after[1],
+             sent_after[2], sent_after[3], sent_after[4], sent_after[5], sent_after[6], sent_after[7]);
+  endtask
+
   initial begin
     $readmemh("tests/cases/bench/registers.hex", reset_values);
     $readmemh("tests/cases/bench/signatures.hex", signatures);
@@ -1644,6 +1701,7 @@ module annecy_rdc_tb;
       "flutter":  run_flutter();
       "stalls":   run_stalls();
       "xcheck":   run_xcheck();
+      "jump":     run_jump();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     $display("%0d checks, %0d errors", checks, errors);

@@ -44,7 +44,12 @@ INFO_SKEW = 24
 INFO_LIVE = 32
 INFO_STALL_ROW = 48
 INFO_OVER_ROW = 49
+INFO_JUMP = 50             # 8 words: first position of the recovery window << 16, first after it
 INFO_WORDS = 64
+
+# RECOVERY AFTER A JUMP, as the interface states it
+RECOVERY_SAMPLES = 500
+JUMP_GUARD = 100           # samples before the jump whose bits the detector may still revise
 
 
 # TRACK BITS
@@ -72,8 +77,23 @@ def make_samples(case, rng):
             # The second marks come together again, so a search after an overflow aligns soon
             payloads[0] -= case["skew"][track]
         bits = track_bits(rng, lead, payloads, case["mark"])
-        signal = channel.generate(count, seed=int(rng.integers(1 << 30)), ratio=case["ratio"],
-                                  phase=float(rng.uniform(0.0, 1.0)), bits=bits, **options)
+        seed = int(rng.integers(1 << 30))
+        phase = float(rng.uniform(0.0, 1.0))
+        signal = channel.generate(count, seed=seed, ratio=case["ratio"], phase=phase, bits=bits, **options)
+        signal["jumped"] = signal["instants"]
+        if "jump" in case and track in case["jump"]["tracks"]:
+            # The same bits from the jump on, later by a fraction of a symbol and at another amplitude
+            delta, gain = case["jump"]["tracks"][track]
+            late = dict(options)
+            late["amplitude"] = options.get("amplitude", 10.0) * gain
+            period = case["ratio"] * (1.0 + options.get("ratio_error", 0.0))
+            other = channel.generate(count, seed=int(rng.integers(1 << 30)), ratio=case["ratio"],
+                                     phase=phase + delta * period, bits=bits, **late)
+            start = case["jump"]["sample"]
+            signal["samples"] = np.concatenate([signal["samples"][:start], other["samples"][start:]])
+            signal["jumped"] = other["instants"]
+            # The channel pads the bits past the sectors with its own random ones
+            signal["bits"] = other["bits"]
         if "second_half" in case and track in case["second_half"]:
             late = dict(options)
             late.update(case["second_half"][track])
@@ -84,6 +104,9 @@ def make_samples(case, rng):
         columns.append(signal["samples"])
         sent.append(bits)
         instants.append(signal["instants"])
+        if "jump" in case:
+            case["jump"].setdefault("instants", {})[track] = (signal["instants"], signal["jumped"])
+            case["jump"].setdefault("sent", {})[track] = signal["bits"]
     samples = np.stack(columns, axis=1)
     if case.get("spikes"):
         add_spikes(case, samples, instants)
@@ -226,6 +249,43 @@ def deskew_holds(name, case, samples):
     return dict(case, holds=holds), {INFO_STALL_ROW: holds[0], INFO_OVER_ROW: holds[1]}
 
 
+def recovery_windows(name, case, results):
+    """Decision positions of each track's recovery window, checked on the model.
+
+    Outside the window from JUMP_GUARD samples before the jump to
+    RECOVERY_SAMPLES after it, every decision must be the bit sent. Returns the
+    info words and the sent bits at the model's decision positions."""
+    jump = case["jump"]["sample"]
+    sent = case["jump"]["sent"]
+    words = {}
+    aligned = []
+    broken = []
+    for t, result in enumerate(results):
+        before, after = case["jump"]["instants"][t]
+        lead = case["lock_bits"] + case["skew"][t]
+        mark = rdc.mark_positions(result.bits, case["mark"])[0]
+        offset = lead + 32 - mark
+        first = int(np.searchsorted(before, jump - JUMP_GUARD)) - offset
+        resume = int(np.searchsorted(after, jump + RECOVERY_SAMPLES)) - offset
+        bits = [int(sent[t][p + offset]) if 0 <= p + offset < len(sent[t]) else 0
+                for p in range(len(result.bits))]
+        # The stream carries only the decisions after the mark
+        wrong = [p for p, bit in enumerate(result.bits) if p >= mark and bit != bits[p]]
+        outside = [p for p in wrong if p < first or p >= resume]
+        print(f"  track {t}: recovery window at decisions {first} to {resume}, "
+              f"{len(wrong) - len(outside)} wrong inside, {len(outside)} outside")
+        if resume >= len(result.bits) - 1000:
+            raise SystemExit(f"{name}: track {t} has too few decisions after its recovery window")
+        if outside:
+            broken.append(t)
+        words[INFO_JUMP + t] = (first << 16) | resume
+        aligned.append(bits)
+    # A case beyond the rule must break it in the model, and one inside must not
+    if bool(broken) != case["jump"].get("beyond", False):
+        raise SystemExit(f"{name}: tracks {broken} break the recovery rule in the model")
+    return words, aligned
+
+
 # FILES
 def write_words(path, words, width, sections=None):
     """One word a line; sections, if given, are (address, count) runs, each behind an @address line."""
@@ -237,6 +297,14 @@ def write_words(path, words, width, sections=None):
                 out.write(f"@{start:x}\n")
             for word in words[start:start + count]:
                 out.write(f"{word & ((1 << width) - 1):0{digits}x}\n")
+
+
+def write_bit_words(path, bit_lists, counts):
+    words = [0] * (TRACKS * BIT_WORDS)
+    for t, bits in enumerate(bit_lists):
+        for position, bit in enumerate(bits[:32 * BIT_WORDS]):
+            words[t * BIT_WORDS + position // 32] |= bit << (31 - position % 32)
+    write_words(path, words, 32, [(t * BIT_WORDS, (counts[t] + 31) // 32) for t in range(TRACKS)])
 
 
 def write_case(name, case, rows, results, row_of_cycle, extra):
@@ -372,6 +440,17 @@ def cases():
     skew[2] = 0
     skew[5] = 8192
     found["deskew"] = base_case(12500, 15, skew, 9000, 2, realign=True)
+    # Phase jumps of up to a fifth of a symbol, with amplitude steps of 10%,
+    # at the top of the ratio's range; jump_beyond gives track 0 a jump of
+    # 0.45 symbol, which the rule does not cover, for the check's bad case.
+    jumps = {0: (0.2, 1.0), 1: (-0.2, 1.0), 2: (0.2, 0.9), 3: (-0.2, 0.9),
+             4: (0.2, 1.1), 5: (-0.2, 1.1), 6: (0.15, 0.9), 7: (-0.15, 1.1)}
+    skew = spread(300)
+    found["jump"] = base_case(6500, 16, skew, 4200, 1, ratio=1.10, ratio_register=0x1199A,
+                              jump={"sample": 3000, "tracks": jumps})
+    found["jump_beyond"] = base_case(6500, 16, skew, 4200, 1, ratio=1.10, ratio_register=0x1199A,
+                                     jump={"sample": 3000, "tracks": {**jumps, 0: (0.45, 1.0)},
+                                           "beyond": True})
     return found
 
 
@@ -385,6 +464,10 @@ def generate_case(name, case):
     data, valid, row_of_cycle = expand(rows)
     results = rdc.run_tracks(data, valid, config_of(case))
     summary(name, case, rows, results, sent)
+    if "jump" in case:
+        words, aligned = recovery_windows(name, case, results)
+        extra.update(words)
+        write_bit_words(HERE / f"{name}.sent.hex", aligned, [len(r.bits) for r in results])
     if "lol_wanted" in case:
         lol = sum(1 << t for t, result in enumerate(results) if result.lol)
         if lol != case["lol_wanted"]:
