@@ -225,9 +225,12 @@ are listed in ``signoff/pending`` or in the README's open items.
      - serious
      - Operating conditions in the interface: ``R`` between 1 + 2^-8 and
        1.10, ``kp_shift`` at least 4, the count in valid cycles. The
-       specification gives the three-step argument.
-     - front-end unit bench latency run at the reset shifts; a case at
-       ``R`` = 1.10 with the integrator at its limit is open
+       specification gives the three-step argument. Closed: at ``R`` = 1.10
+       with the integrator saturated every symbol took 10 or 11 cycles.
+     - ``make loop-latency``: front-end unit bench ``latency`` at the reset
+       shifts, and ``latency_limit`` at ``R`` = 1.10 with the integrator at
+       its limit (2,058 symbols, 807 at 11 cycles, none above, no loss of
+       lock); at ``R`` = 1.5 the same run gives 12 and fails
    * - C2
      - Top scan tails of 149 flops cannot all stay in one clock domain: the
        register file alone has 615 ``clk_reg`` flops, so a tail steps from
@@ -611,9 +614,12 @@ raised the case below. It is kept here with the review's own rows.
        no beat came. The model, given the same samples cycle by cycle, decides the
        same bits.
      - minor
-     - None in the design. The interface gives no time within which a
-       track recovers from a jump in its signal. The bench checks the
-       restart with the samples held across the register reset, as a
-       stopped tape holds them. A rule in the interface is open.
-     - bench ``resets``: register reset at the hold row, then every beat
-       of the new search against the model
+     - None in the design. Closed by a rule in the interface ("Recovery
+       after a jump"): a jump of at most 0.2 T with an amplitude step of at
+       most 10% is recovered within 500 samples, with no bit lost or added.
+       The specification derives the time from the loop's constants and
+       confirms it with the model. The replayed rows of the register reset
+       jump further than that, so ``resets`` still restarts at the hold row.
+     - bench ``resets`` (restart at the hold row); bench ``jump``: every
+       decision outside the recovery window against the bit sent. With
+       track 0 jumping 0.45 T (``+jump_case=jump_beyond``) it fails
