@@ -69,6 +69,60 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch \
 # which run east and west, are crossed by both nets.
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch \
   -offset [expr {$strap_offset + $strap_pitch / 4 + 2.0}] -spacing [expr {$strap_pitch / 2 - 4.0}] -starts_with POWER
+
+# The gap between the partitions and the deskew SRAMs holds rows for the
+# partitions' configuration slices. A net that the pattern leaves without a
+# strap over those rows gets a 4 um strap of its own in the widest space
+# that the pattern leaves free there, or its rails would be cut off.
+set halo 5.04
+set core_x [expr {double([$core xMin]) / $dbu}]
+set rows_low [expr {double([[[lindex $pairs 0] getBBox] xMax]) / $dbu + $halo}]
+set rows_high [expr {double([$core xMax]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set rows_high [expr {min($rows_high, double([[$inst getBBox] xMin]) / $dbu - $halo)}]
+  }
+}
+set gap_straps {}
+for {set k 0} {$k < 2 * ($rows_high - $core_x) / $strap_pitch + 2} {incr k} {
+  set net_name [expr {$k % 2 ? "VSS" : "VDD"}]
+  set centre [expr {$core_x + $strap_offset + $k * $strap_pitch / 2}]
+  lappend gap_straps [list [expr {$centre - $strap_width / 2}] [expr {$centre + $strap_width / 2}] $net_name]
+  set centre [expr {$centre + $strap_pitch / 4 + 2.0}]
+  lappend gap_straps [list [expr {$centre - 2.0}] [expr {$centre + 2.0}] $net_name]
+}
+foreach net_name {VDD VSS} {
+  set found 0
+  foreach strap $gap_straps {
+    lassign $strap low high net
+    if {$net eq $net_name && $low >= $rows_low && $high <= $rows_high} {
+      set found 1
+    }
+  }
+  if {$found} {
+    continue
+  }
+  set cursor $rows_low
+  set best 0
+  foreach strap [concat [lsort -real -index 0 $gap_straps] [list [list $rows_high $rows_high {}]]] {
+    lassign $strap low high
+    if {$low - $cursor > $best} {
+      set best [expr {$low - $cursor}]
+      set centre [expr {($low + $cursor) / 2}]
+    }
+    set cursor [expr {max($cursor, $high)}]
+    if {$cursor >= $rows_high} {
+      break
+    }
+  }
+  if {$best < 8.0} {
+    utl::error FLW 912 "no room for a $net_name strap over the gap's rows"
+  }
+  utl::info FLW 913 "$net_name strap of the gap at x $centre um"
+  add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch \
+    -offset [expr {$centre - $core_x}] -number_of_straps 1 -nets $net_name
+  lappend gap_straps [list [expr {$centre - 2.0}] [expr {$centre + 2.0}] $net_name]
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
