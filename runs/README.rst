@@ -151,3 +151,15 @@ yet.
      - 0
      - 20 logic cells in the strips (was 34); both levels SIGNOFF PASS, top
        setup +0.240, hold +0.086
+   * - `16 <16_die_overhead.rst>`_
+     - both
+     - north buses over the core, narrower strips, rows in the gap for the
+       outer slices, top density 0.70; partition finished, top routed
+     - partition -0.30 placed, +0.02 routed; top 0.00 placed, +0.614 after
+       global routing
+     - partition -1.15 placed; top 0.00 placed
+     - +0.108 (top, global routing)
+     - 16,360 tracks over the adjusted capacity, none over the raw
+     - 0 at both levels
+     - 6.954 mm2; partition 75.0% placed (was 78.3%), 76.7% routed; no
+       logic in the strips (was 20)
