@@ -160,6 +160,18 @@ yet.
      -
      -
      - 75.5% placed utilization (was 78.3%), 4,848 flops (was 5,020)
+   * - `16 <16_die_overhead.rst>`_
+     - both
+     - north buses over the core, narrower strips, rows in the gap for the
+       outer slices, top density 0.70; partition finished, top routed
+     - partition -0.30 placed, +0.02 routed; top 0.00 placed, +0.614 after
+       global routing
+     - partition -1.15 placed; top 0.00 placed
+     - +0.108 (top, global routing)
+     - 16,360 tracks over the adjusted capacity, none over the raw
+     - 0 at both levels
+     - 6.954 mm2; partition 75.0% placed (was 78.3%), 76.7% routed; no
+       logic in the strips (was 20)
    * - `19 <19_one_track.rst>`_
      - ``rdc_pair``
      - synthesis with ``TRACKS_PER_PAIR`` = 1
