@@ -1760,7 +1760,9 @@ wire lengths in the floorplan (die 3326.88 x 2083.62 um, partitions of
 2538.24 x 487.62 um stacked in the west column behind the 40.32 um west
 strip, the top column 728.16 um wide east of them, with the register file,
 crossings, memory bridge and BIST controller at its south end) and from these
-figures at the slow corner:
+figures at the slow corner. That was the first outline. The present one
+(see "Outline") moves no port path by more than about 15 um, well inside the
+margins below:
 
 - a repeated wire on Metal3 with ``sg13g2_buf_4`` every 0.5 mm takes
   0.31 ns/mm. We count 0.35 ns/mm for the derate and for detours.
@@ -2495,7 +2497,7 @@ partitions.
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is 2544.00 x 487.62 um, a whole number of sites and rows. Its
+The partition is 2552.64 x 502.74 um, a whole number of sites and rows. Its
 rows end 4.8 um short of the west and east edges, so that the pins stay free
 of cells and the rails end inside the block. The two tracks sit side by side,
 track 0 west, and each track's SRAMs are centred in its half.
@@ -2508,19 +2510,19 @@ track 0 west, and each track's SRAMs are centred in its half.
      - orientation
      - halo (um)
    * - coefficients, track 0
-     - 243.36, 368.84 (north edge)
+     - 245.76, 383.96 (north edge)
      - R0, pins down
      - 15.12 below, 5.04 beside
    * - predictor, track 0
-     - 243.36, 0 (south edge)
+     - 245.76, 0 (south edge)
      - MX, pins up
      - 15.12 above, 5.04 beside
    * - coefficients, track 1
-     - 1515.36, 368.84
+     - 1522.08, 383.96
      - R0
      - as track 0
    * - predictor, track 1
-     - 1515.36, 0
+     - 1522.08, 0
      - MX
      - as track 0
 
