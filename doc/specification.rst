@@ -1761,8 +1761,9 @@ wire lengths in the floorplan (die 3326.88 x 2083.62 um, partitions of
 strip, the top column 728.16 um wide east of them, with the register file,
 crossings, memory bridge and BIST controller at its south end) and from these
 figures at the slow corner. That was the first outline. The present one
-(see "Outline") moves no port path by more than about 15 um, well inside the
-margins below:
+(see "Outline") changes these wire lengths by up to about 50 um. The
+budgets were not derived again; sign-off's port timing on the present
+layouts shows them met (runs/20):
 
 - a repeated wire on Metal3 with ``sg13g2_buf_4`` every 0.5 mm takes
   0.31 ns/mm. We count 0.35 ns/mm for the derate and for detours.
