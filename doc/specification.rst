@@ -1760,10 +1760,7 @@ wire lengths in the floorplan (die 3326.88 x 2083.62 um, partitions of
 2538.24 x 487.62 um stacked in the west column behind the 40.32 um west
 strip, the top column 728.16 um wide east of them, with the register file,
 crossings, memory bridge and BIST controller at its south end) and from these
-figures at the slow corner. That was the first outline. The present one
-(see "Outline") changes these wire lengths by up to about 50 um. The
-budgets were not derived again; sign-off's port timing on the present
-layouts shows them met (runs/20):
+figures at the slow corner:
 
 - a repeated wire on Metal3 with ``sg13g2_buf_4`` every 0.5 mm takes
   0.31 ns/mm. We count 0.35 ns/mm for the derate and for detours.
@@ -2450,24 +2447,16 @@ placement (4.8%).
 
 The die is laid out in two dimensions as the plan draws it:
 
-- height: south margin 11.34, south strip 30.24, four partitions of 502.74
-  with three channels of 11.34 between them, 2086.56 um in all,
-- width: west margin 10.08, west strip 30.24, the partition's 2552.64, the
-  top column's 729.60 and the east margin 10.08, 3332.64 um in all.
+- height: south margin 11.34, south strip 41.58, four partitions of 487.62
+  with three channels of 11.34 between them, and the north margin of 50.4
+  that carries the supply buses, 2087.82 um in all,
+- width: west margin 10.08, west strip 40.32, the partition's 2544.00, the
+  top column's 728.16 and the east margin 10.08, 3332.64 um in all.
 
-The core reaches the north edge, because the supply buses and taps lie on
-TopMetal2 over ``u_pair3`` and the column (see "Power grid"). The strips are
-sized from what they held on the layout of runs/14. The west strip holds the sample port buffers and
-the partitions' clock trunks, which used 34 um of its earlier 40 um, and
-rows of 24.96 um once snapped to sites. The south strip holds the clock
-root, the test port buffers and the top group's trunk, which used the lower
-seven of its earlier eleven rows.
-
-The top column is as narrow as the deskew SRAMs allow: a 36.48 um gap to
-the partitions, four SRAMs of 136.97 um, two facing channels of 70.08 um and
-a 5.04 um halo, rounded up to whole sites. The partition's width and height
-then follow from its area and the aspect of the die, which is chosen between
-1.40 and 1.60.
+The top column is as narrow as the deskew SRAMs allow: a 20.16 um gap to
+the partitions, the SRAM's 702.83 um and a 5.04 um halo, rounded up to whole
+sites. The partition's width and height then follow from its area and the
+aspect of the die, which is chosen between 1.40 and 1.60.
 
 At 62% in both levels the die would be 3616 x 2269 um, or 8.21 mm2, over
 the 7 mm2 cap. The cap holds, so the partitions take what is left under it:
@@ -2480,13 +2469,13 @@ the 7 mm2 cap. The cap holds, so the partitions take what is left under it:
      - this outline
    * - die
      - 7 mm2 at most, about 3:2
-     - 3332.64 x 2086.56 um, 6.954 mm2, 1.60:1
+     - 3332.64 x 2087.82 um, 6.958 mm2, 1.60:1
    * - partition utilization
      - 62%
-     - 75.8% planned, 75.0% placed, 76.7% routed (runs/16)
+     - 79.0% planned, 79.2% placed
    * - top utilization
      - 62%
-     - 36.4% planned, 37.8% placed (runs/16)
+     - 31.9% planned, 36.1% placed
 
 Both utilizations miss the target, and stand as misses with these figures.
 The top is under it because the deskew SRAMs set the column's width, and the
@@ -2498,7 +2487,7 @@ partitions.
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is 2552.64 x 502.74 um, a whole number of sites and rows. Its
+The partition is 2544.00 x 487.62 um, a whole number of sites and rows. Its
 rows end 4.8 um short of the west and east edges, so that the pins stay free
 of cells and the rails end inside the block. The two tracks sit side by side,
 track 0 west, and each track's SRAMs are centred in its half.
@@ -2511,19 +2500,19 @@ track 0 west, and each track's SRAMs are centred in its half.
      - orientation
      - halo (um)
    * - coefficients, track 0
-     - 245.76, 383.96 (north edge)
+     - 243.36, 368.84 (north edge)
      - R0, pins down
      - 15.12 below, 5.04 beside
    * - predictor, track 0
-     - 245.76, 0 (south edge)
+     - 243.36, 0 (south edge)
      - MX, pins up
      - 15.12 above, 5.04 beside
    * - coefficients, track 1
-     - 1522.08, 383.96
+     - 1515.36, 368.84
      - R0
      - as track 0
    * - predictor, track 1
-     - 1522.08, 0
+     - 1515.36, 0
      - MX
      - as track 0
 
@@ -2543,21 +2532,21 @@ Top floorplan
      - place (um)
      - orientation
    * - partition g, g = 0 to 3
-     - 40.32, 41.58 + 514.08 g
+     - 50.40, 52.92 + 498.96 g
      - R0
    * - deskew SRAMs 0, 2, 4, 6
-     - 2629.44 and 2976.48; 70.98 (south row) and 1363.32 (north row)
+     - 2613.12 and 2965.92; 71.34 (south row) and 1314.59 (north row)
      - R90, pins east
    * - deskew SRAMs 1, 3, 5, 7
-     - 2836.80 and 3183.84, in the same rows
+     - 2828.64 and 3180.96, in the same rows
      - R270, pins west
 
 The deskew SRAMs stand upright, 136.97 um wide and 702.83 um tall, in two
-rows of four. Each row holds two facing pairs whose pins face a 70.08 um
+rows of four. Each row holds two facing pairs whose pins face a 78.24 um
 channel, and the two middle SRAMs stand back to back. The south row holds
 tracks 0 to 3 and starts 60 um above the core's south edge, and the north
 row holds tracks 4 to 7 and ends 20 um below the core's north edge. The
-590 um between the rows lie beside ``u_pair1`` and ``u_pair2`` and hold the
+540 um between the rows lie beside ``u_pair1`` and ``u_pair2`` and hold the
 register file, crossings, memory bridge, BIST controller, aligner and output
 stage. A track's deskew logic lies in its channel beside its SRAM.
 
@@ -2570,23 +2559,22 @@ from end to end, and only the outer partitions' buses pass a row.
 
 Soft placement blockages cover the west strip and the south strip east of
 the clock root, so that the placer keeps the top's logic in the column.
+The gap between the partitions and the SRAM rows has no rows, so the
+configuration slices of ``u_pair0`` and ``u_pair3`` find no room beside
+their pins. The top is placed at a density of 0.80, which packs the column
+tightly enough that the placer leaves few of them over the partitions,
+where legalization would move them into the strips (runs/14). The density
+is the placer's bin target, not the utilization: the top's cells fill 60.1%
+of the free area that the placer sees (the column and the strips), and
+37.2% of the whole core.
 Buffers and tree cells can still be placed there.
-
-The gap between the partitions and the SRAM rows is 36.48 um wide and keeps
-rows of 26.4 um between the halos, room for a scan flop and its mux. The
-configuration slices of ``u_pair0`` and ``u_pair3`` lie there, beside the
-partitions' pins, which all lie in the lower 71% of the partition's east
-edge and so face an SRAM row. With a gap of 20.16 um the rows were 10 um
-and were dropped, and the slices ended in the south strip (runs/14). The
-top is placed at a density of 0.70. At 0.66 placed setup came to -0.33 ns
-(runs/16). The density is the placer's bin target, not the utilization.
 
 Pins are on Metal3 on the west and east edges and on Metal2 on the south
 edge:
 
 - west: each track's samples at the height of its partition's half,
 - east: the AXI4-Stream port in bit order, between the SRAM rows
-  (y 794 to 1343 um), beside the output stage,
+  (y 794 to 1294 um), beside the output stage,
 - south: ``clk_reg`` 2.4 um and ``clk_sample`` 5.28 um from the west
   margin, the five scan clocks beside them, then the other test inputs and
   the sample reset, and the register port, ``reg_rst_n`` and the scan
@@ -2647,27 +2635,16 @@ the first partition, where the generator cannot reach, so the generator
 removed every row of the strip. The top adds a 4 um VSS strap of the
 strip's own, 12 um east of the VDD strap, which keeps the rows that hold the
 sample port buffers and the partitions' clock trunks. Each port's own
-buffer is put beside its pin before detailed placement. The rows in the gap
-between the partitions and the SRAM rows have only a VSS strap of the
-pattern over them, so the grid adds a 4 um VDD strap there, in the widest
-space that the pattern leaves free.
+buffer is put beside its pin before detailed placement.
 
-The buses lie inside the core, over ``u_pair3`` and the column, which stop
-at TopMetal1. From the die's north edge inwards there are a row of taps 8 um
-deep, a 16 um VDD bus and a 16 um VSS bus, all on TopMetal2 and 2 um apart.
-VSS straps run into the VSS bus. VDD straps stop 2 um short of it and pass
-under it on the TopMetal1 below them, which rises into the VDD bus through a
-TopVia2 array. Over ``u_pair3`` that TopMetal1 is the partition's own pin,
-which runs to its north edge, and over the column and the west strip it is
-the top's strap, which the script continues to the die's edge. The VSS taps
-reach the VSS bus the same way under the VDD bus. The arrays that join each
-strap to the TopMetal1 below it stop 2 um short of the buses, so that none
-lands on the other net's underpass. Five taps per rail, 16 um wide, are
-spread evenly over that rail's joined straps and are the top's only supply
-pins. A strap that lies over a partition beyond its core, where the
-partition has no pin, joins its bus on TopMetal2 only and takes no tap.
-The flow's own grid check found both nets connected after global routing
-(runs/16).
+The north margin holds, from the core's edge outwards, a 16 um VSS bus, a
+16 um VDD bus and a row of taps 8 um deep, all on TopMetal2 and 2 um apart.
+VSS straps run into the VSS bus. VDD straps stop 2 um short of it, drop to
+TopMetal1 through a TopVia2 array, pass under the VSS bus and rise into the
+VDD bus. The VSS taps reach the VSS bus the same way under the VDD bus. Five
+taps per rail, 16 um wide, are spread evenly over that rail's straps and
+are the top's only supply pins. Both nets were found connected over every
+shape after placement.
 
 Static drop was not analysed yet. By hand, at 210 mA, each of the 33 VDD
 straps carries 6.4 mA over 2037 um of 16 um TopMetal2 (1.85 ohm), a drop of

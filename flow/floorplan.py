@@ -34,25 +34,24 @@ PAIRS = 4
 PAIR_MARGIN_X = 4.8
 
 # TOP MARGINS AND STRIPS (um)
-# The core reaches the die's north edge. The supply buses and taps lie on
-# TopMetal2 over the north partition and the column, which stop at TopMetal1.
 TOP_MARGIN_X = 10.08        # die edge to core on the west and east, room for the pins
 TOP_MARGIN_SOUTH = 11.34    # die edge to core on the south, three rows
-WEST_STRIP = 30.24          # ADC port buffers and the four partition clock trunks
-SOUTH_STRIP = 30.24         # clock root, test muxes, trunk to the top column
+NORTH_STRIP = 50.4          # die edge to core on the north: supply taps and buses
+WEST_STRIP = 40.32          # ADC port buffers and the four partition clock trunks
+SOUTH_STRIP = 41.58         # clock root, test muxes, trunk to the top column
 PAIR_CHANNEL = 11.34        # between partitions
-COLUMN_GAP = 36.48          # partitions' east edge to the deskew SRAMs: rows for the slices
+COLUMN_GAP = 20.16          # partitions' east edge to the deskew SRAMs
 CLOCK_ROOT_ROOM = 400.0     # south strip kept open east of the west strip, for the clock root
 ROOT_OFFSET = 4.8           # west strip's east edge to the first test clock mux
 ROOT_ROW = 2                # core row of the test clock muxes
 ROOT_GAP = 1.92             # between neighbouring muxes
-FACING_CHANNEL = 70.08      # logic and upright routing between the two SRAMs of a facing pair
+FACING_CHANNEL = 78.24      # logic and upright routing between the two SRAMs of a facing pair
 BACK_GAP = 2.4              # between SRAMs back to back: their n-wells need 1.8 um of p-well between them
 COLUMN_SOUTH = 60.0         # core's south edge to the south SRAM row: pin escapes and the trunk
 COLUMN_NORTH = 20.0         # north SRAM row to the core's north edge
 
 # Row pieces shorter than this are dropped: the grid's straps may miss them.
-ROW_MIN_WIDTH = 24.0
+ROW_MIN_WIDTH = 25.0
 
 # Repair and port buffers that the flow adds before and during placement,
 # as a share of the synthesized area with scan flops (4.8% in the first
@@ -157,7 +156,7 @@ def solve(pair, top):
         def layout(pair_height):
             pair_width = pair_area / pair_height + 2 * PAIR_MARGIN_X
             core_height = SOUTH_STRIP + PAIRS * pair_height + (PAIRS - 1) * PAIR_CHANNEL
-            die_height = core_height + TOP_MARGIN_SOUTH
+            die_height = core_height + TOP_MARGIN_SOUTH + NORTH_STRIP
             die_width = aspect * die_height
             core_width = die_width - 2 * TOP_MARGIN_X
             column = core_width - WEST_STRIP - pair_width
@@ -231,6 +230,7 @@ def solve(pair, top):
             SRAM_DESKEW: [desk_w, desk_h],
         },
         "strips": {
+            "north_margin": NORTH_STRIP,
             "south": SOUTH_STRIP,
             "west": WEST_STRIP,
             "pair_channel": PAIR_CHANNEL,
@@ -254,7 +254,7 @@ def place_top(plan, column=None):
         column = max(top["column_min"], snap_up(needed / core_height - WEST_STRIP - pair_width, SITE_WIDTH))
     core_width = WEST_STRIP + pair_width + column
     die_width = core_width + 2 * TOP_MARGIN_X
-    die_height = core_height + TOP_MARGIN_SOUTH
+    die_height = core_height + TOP_MARGIN_SOUTH + NORTH_STRIP
     top_free = core_width * core_height - PAIRS * pair_width * pair_height - top["macro_area_um2"]
     top.update({
         "die_width": round(die_width, 3),
@@ -373,7 +373,7 @@ def write_level(plan, level, build):
         width, height = plan["top"]["die_width"], plan["top"]["die_height"]
         write_if_changed(out / "floorplan.tcl", top_tcl(plan))
         write_if_changed(out / "pins.tcl", top_pins(plan))
-        core = (TOP_MARGIN_X, TOP_MARGIN_SOUTH, width - TOP_MARGIN_X, height)
+        core = (TOP_MARGIN_X, TOP_MARGIN_SOUTH, width - TOP_MARGIN_X, height - NORTH_STRIP)
     write_if_changed(out / "floorplan.mk",
                      f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n"
                      f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n")
@@ -398,7 +398,7 @@ def top_places(plan):
     # bridge, BIST and stream logic lie between them, beside u_pair1 and
     # u_pair2, and only the outer partitions' buses pass a row.
     x_sram = snap_up(x_pair + pair_w + COLUMN_GAP, SITE_WIDTH)
-    core_north = plan["top"]["die_height"]
+    core_north = plan["top"]["die_height"] - NORTH_STRIP
     rows = [y_first - SOUTH_STRIP + COLUMN_SOUTH, core_north - COLUMN_NORTH - desk_w]
     srams = []
     for row in range(2):
@@ -433,9 +433,8 @@ def top_tcl(plan):
         lines.append(f"set_macro_halo -macro_name [lindex $deskew {track}] -halo {{{' '.join(f'{value:g}' for value in halo)}}}")
     lines.append("")
     lines.append("# KEEP-OUTS")
-    lines.append("# Rows stop short of the SRAMs and partitions by the halos. The gap between")
-    lines.append("# the partitions and the SRAMs keeps its rows, for the configuration slices")
-    lines.append("# beside the partitions' pins.")
+    lines.append("# Rows stop short of the SRAMs and partitions by the halos, and the narrow")
+    lines.append("# gap between the partitions and the SRAMs keeps no rows.")
     lines.append(f"cut_rows -halo_width_x {HALO_OTHER:g} -halo_width_y {HALO_PIN_EDGE:g} -row_min_width {ROW_MIN_WIDTH:g}")
     lines.append("")
     lines.append("# STRIPS")
@@ -446,7 +445,7 @@ def top_tcl(plan):
     x_core, y_core = TOP_MARGIN_X, TOP_MARGIN_SOUTH
     x_pair = TOP_MARGIN_X + WEST_STRIP
     y_first = TOP_MARGIN_SOUTH + SOUTH_STRIP
-    height = plan["top"]["die_height"]
+    height = plan["top"]["die_height"] - NORTH_STRIP
     strips = [(x_core, y_first, x_pair, height), (x_pair + CLOCK_ROOT_ROOM, y_core, x_sram, y_first)]
     lines.append("set block [ord::get_db_block]")
     for x1, y1, x2, y2 in strips:

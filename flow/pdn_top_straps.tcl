@@ -36,8 +36,6 @@ set bus_spacing 2.0
 set tap_height 8.0
 set taps_per_rail 5
 
-# The buses and taps lie over the north partition and the top column, whose
-# TopMetal1 straps and pins run to the die's north edge.
 set y_edge [$die yMax]
 set tap_low [expr {$y_edge - round($tap_height * $dbu)}]
 set vdd_high [expr {$tap_low - round($bus_spacing * $dbu)}]
@@ -52,8 +50,11 @@ proc on_grid {value} {
   return [expr {($value / 10) * 10}]
 }
 
-if {$joint_high - [$core yMin] < round(100.0 * $dbu)} {
-  utl::error FLW 911 "the core is too low for the supply buses"
+# The north partition's abstract blocks TopMetal1 0.63 um beyond its edge,
+# which is the core's, so the top's TopMetal1 starts a spacing above that.
+set north_start [on_grid [expr {[$core yMax] + round(2.3 * $dbu)}]]
+if {$joint_high - $north_start < round(2.0 * $dbu)} {
+  utl::error FLW 911 "the north margin is too narrow for the supply buses"
 }
 
 # TopVia2 arrays after the kit's rule viagen67: 0.9 um cuts at a 1.96 um
@@ -140,11 +141,15 @@ foreach net_name {VDD VSS} {
   foreach x [dict get $straps $net_name] {
     odb::dbSBox_create $wire $topmetal2 [expr {$x - $half_strap}] [$core yMin] \
       [expr {$x + $half_strap}] $top_end STRIPE
-    # The arrays stop short of the buses, where the TopMetal1 below may
-    # belong to the other net's underpass.
+    # Between the core and the VSS bus a VDD strap drops to its TopMetal1
+    # underpass.
+    if {$net_name eq "VDD"} {
+      odb::dbSBox_create $wire [topvia2 [expr {2 * $half_pin}] [expr {$joint_high - $north_start}]] \
+        [on_grid $x] [on_grid [expr {($north_start + $joint_high) / 2}]] STRIPE
+    }
     foreach run $runs {
       lassign $run centre low high
-      set high [expr {min($high, $joint_high)}]
+      set high [expr {min($high, [$core yMax])}]
       set low [expr {max($low, [$core yMin])}]
       if {$centre == $x && $high - $low > 2 * $::via_pitch} {
         odb::dbSBox_create $wire [topvia2 [expr {2 * $half_pin}] [expr {$high - $low}]] \
@@ -155,16 +160,11 @@ foreach net_name {VDD VSS} {
 }
 
 # NORTH SUPPLY BUSES
-# A VSS bus and then a VDD bus run along the north edge on TopMetal2, with the
-# ten taps in a row at the edge. VSS straps end in the VSS bus. VDD straps end
-# short of the VSS bus and pass under it on the TopMetal1 strap or partition
-# pin below them, which rises to the VDD bus through a TopVia2 array. The VSS
-# taps reach the VSS bus the same way, under the VDD bus.
-set pair_spans {}
-foreach pair $pairs {
-  set box [$pair getBBox]
-  lappend pair_spans [list [$box xMin] [$box xMax]]
-}
+# Above the core, a VSS bus and then a VDD bus run along the north edge on
+# TopMetal2, with the ten taps in a row at the edge. VSS straps end in the VSS
+# bus. VDD straps end short of the VSS bus and pass under it on TopMetal1,
+# which rises to the VDD bus through a TopVia2 array. The VSS taps
+# reach the VSS bus the same way, under the VDD bus.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set wire [odb::dbSWire_create $net ROUTED]
@@ -173,9 +173,8 @@ foreach net_name {VDD VSS} {
   } else {
     odb::dbSBox_create $wire $topmetal2 [$core xMin] $vss_low [$core xMax] $vss_high STRIPE
   }
-  # Over the partitions the underpass is the partition's own pin, which runs
-  # to its north edge. Elsewhere the top's TopMetal1 strap ends at the last
-  # rail, so a piece of it continues to the die's edge.
+  # Each strap continues on TopMetal1 from the core's edge to the die's edge,
+  # under the other net's bus, and rises to its own bus.
   set xs [dict get $straps $net_name]
   if {$net_name eq "VDD"} {
     set bus_low $vdd_low
@@ -184,30 +183,9 @@ foreach net_name {VDD VSS} {
     set bus_low $vss_low
     set bus_high $vss_high
   }
-  # A strap that lies partly over a partition where the partition has no pin
-  # (beyond its own core) gets neither, because the top may not draw there.
-  set pins {}
-  foreach run [topmetal1_runs $net_name] {
-    if {[lindex $run 2] >= [$core yMax]} {
-      lappend pins [lindex $run 0]
-    }
-  }
-  set joined {}
   foreach x $xs {
-    set over_pair 0
-    foreach span $pair_spans {
-      if {$x + $half_pin > [lindex $span 0] && $x - $half_pin < [lindex $span 1]} {
-        set over_pair 1
-      }
-    }
-    if {!$over_pair} {
-      odb::dbSBox_create $wire $topmetal1 [expr {$x - $half_pin}] $joint_high \
-        [expr {$x + $half_pin}] $y_edge STRIPE
-    } elseif {[lsearch -exact $pins $x] < 0} {
-      utl::info FLW 914 "$net_name strap at [expr {double($x) / $dbu}] um has no TopMetal1 below the buses"
-      continue
-    }
-    lappend joined $x
+    odb::dbSBox_create $wire $topmetal1 [expr {$x - $half_pin}] $north_start \
+      [expr {$x + $half_pin}] $y_edge STRIPE
     odb::dbSBox_create $wire [topvia2 [expr {2 * $half_pin}] [expr {$bus_high - $bus_low}]] \
       [on_grid $x] [on_grid [expr {($bus_low + $bus_high) / 2}]] STRIPE
   }
@@ -224,9 +202,9 @@ foreach net_name {VDD VSS} {
   }
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
-  set count [llength $joined]
+  set count [llength $xs]
   for {set tap 0} {$tap < $taps_per_rail} {incr tap} {
-    set x [lindex $joined [expr {int(($tap + 0.5) * $count / $taps_per_rail)}]]
+    set x [lindex $xs [expr {int(($tap + 0.5) * $count / $taps_per_rail)}]]
     set left [expr {$x - $half_strap}]
     set right [expr {$x + $half_strap}]
     if {$net_name eq "VDD"} {

@@ -41,10 +41,11 @@ export PDN_TCL            = $(FLOW_DIR)/pdn_top.tcl
 export POST_PDN_TCL       = $(FLOW_DIR)/pdn_top_straps.tcl
 
 # PLACEMENT
-# The gap between the partitions and the SRAM rows holds rows beside the
-# outer partitions' pins, for their configuration slices. At 0.66 placed
-# setup came to -0.33 ns; at 0.70 it is met.
-export PLACE_DENSITY                 = 0.70
+# The SRAM rows leave no rows beside the outer partitions' pins, so their
+# configuration slices must find room in the nearest channels. At 0.66 the
+# placer left about 200 cells over the partitions, which legalization then
+# moved up to 2.5 mm away into the strips; at 0.80 the column packs tighter.
+export PLACE_DENSITY                 = 0.80
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                   = 20
 export TNS_END_PERCENT               = 100
