@@ -590,6 +590,105 @@ by hand.
        utilization miss stays open in ``signoff/pending``.
      - floorplan check
 
+Die overhead outline (run 16)
+-----------------------------
+
+Run 16 moved the north supply buses over the north partition and the
+column, narrowed the west and south strips to 30.24 um, widened the gap to
+the SRAM rows to 36.48 um with rows for the outer configuration slices, and
+placed the top at a density of 0.70. A fresh review read the requirements
+and the changed sections alone. The outline then missed partition setup at
+sign-off and was not kept (runs/16), so the rows below stand against that
+outline. C39 also holds for the kept floorplan. Each must be answered before
+the outline is tried again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C39
+     - The 16 um VSS and VDD buses run 2 um apart for about 3,300 um. The
+       kit's rule TM2.bR asks 5 um beside a line wider than 5 um over a
+       parallel run of more than 50 um.
+     - minor
+     - TM2.bR is one of the kit's recommended rules, which the sign-off
+       deck does not run, and the kept floorplan has the same 2 um. Open:
+       the next change to the north edge takes 5 um (3 um more height).
+     - sign-off DRC passes without the recommended rules (runs/20); no run
+       with them
+   * - C40
+     - In the west strip the 16 um TopMetal2 over the VDD strap and the one
+       over the strip's own 4 um VSS strap, 12 um east, would overlap by
+       4 um; the same holds for the gap's extra VDD strap beside its
+       neighbours.
+     - serious
+     - Withdrawn with the outline. The layout of run 16 had both nets in one
+       piece with no router violation, so the script gave those straps no
+       TopMetal2, but the text said otherwise and the strap then feeds the
+       trunks over 2 mm of 4 um TopMetal1.
+     - open: the grid check and LVS on a signed-off run of the outline
+   * - C41
+     - A VDD strap with no partition pin under it cannot pass the VSS bus:
+       over the partition's margin TopMetal1 is the partition's own.
+     - serious
+     - Withdrawn with the outline. Run 16's grid had no unconnected supply
+       pin; the strap left without TopMetal1 under the buses was a VSS one.
+       The text must say which straps drop and where.
+     - open: sign-off's grid check on the top of the outline
+   * - C42
+     - Each VSS tap carries 42 mA under the VDD bus through about 20 um of
+       8 um TopMetal1 and two TopVia2 arrays, about 3.1 mV (0.26%), which
+       the plan's drop estimate leaves out, and over ``u_pair3`` that drop
+       lies in the partition's pin, which neither level's run may count.
+     - serious
+     - Withdrawn with the outline. On the kept floorplan the buses lie in
+       the top's own margin and sign-off's IR check reads 0.86% against
+       1.12% (runs/20).
+     - open: sign-off IR at the top of the outline
+   * - C43
+     - The west strip held port and trunk buffers within 33.6 um of its
+       edge; at 30.24 um with 24.96 um rows some move away from their pins.
+     - minor
+     - Withdrawn with the outline. Run 16's placement legalized them; the
+       displacement was not measured.
+     - open
+   * - C44
+     - The partition's pins lie in the lower 71% of its east edge, so 61% of
+       ``u_pair1``'s pins and 18% of ``u_pair2``'s face an SRAM row, and the
+       text's "only the outer partitions' buses pass a row" is false.
+     - serious
+     - Text of the kept floorplan corrected in the same sense in runs/18,
+       which measures what crosses beside the rows.
+     - runs/18 (global routing by net kind)
+   * - C45
+     - The partition section gave 2544.00 x 487.62 um and the old SRAM
+       places while the outline used 2552.64 x 502.74 um, and the column's
+       sum left out the back-to-back gap.
+     - minor
+     - Withdrawn with the outline; the kept text and floorplan agree.
+     - floorplan check in CI
+   * - C46
+     - Twenty chains within 10% cannot each stay inside one stagger group,
+       so chains cross groups.
+     - minor
+     - None in the design. The groups are the top and each partition, and
+       each partition's group holds 21.3% of the flops (C32); the top's
+       tails stay in one clock domain.
+     - ``make own-chains``; shift hold at sign-off
+   * - C47
+     - The IR estimate divides by 33 VDD straps where TopMetal2 over every
+       strap position gives about 40, and does not say whether 210 mA is
+       the workload's power or 1.25 times it.
+     - minor
+     - Text corrected: the limits are the shares at the workload's own
+       power (specification, "Power grid").
+     - sign-off IR (runs/20)
+
 Found in verification
 ---------------------
 

@@ -2555,7 +2555,13 @@ each partition. They then filled 702.8 um of the column's 728 um at eight
 heights and blocked Metal2 to Metal4 there, so every net from a partition to
 the column's logic passed a 20 um gap, and global routing overflowed
 (runs 08 and 11). Upright, the rows leave the two channels and the gap open
-from end to end, and only the outer partitions' buses pass a row.
+from end to end. The partition's pins lie in the lower 71% of its east
+edge, so the outer partitions' buses pass a row, and so do part of
+``u_pair1``'s (beside the south row) and of ``u_pair2``'s (beside the north
+row). Beside the south row these nets, the deskew logic and the register
+port ask about 530 mm of vertical wire of 420 mm of tracks after the
+router's adjustment, which is the global routing overflow of runs/14 and
+runs/18.
 
 Soft placement blockages cover the west strip and the south strip east of
 the clock root, so that the placer keeps the top's logic in the column.

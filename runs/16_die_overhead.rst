@@ -6,8 +6,11 @@ and strips is taken from the partitions, which were placed at 78.3% against
 62%. This run gave the partitions what the top did not need, and gave the
 configuration slices of ``u_pair0`` and ``u_pair3`` rows beside their pins.
 Both levels were built to placement and judged there. The partition was
-then routed and finished, and the top routed in detail. Neither was signed
-off.
+then routed and finished, and the top routed in detail. The result cleared
+the bar for sign-off (3 points of partition utilization with timing met at
+placement), so both levels were rebuilt from a clean checkout and the
+partition's whole sign-off run was started. It missed setup on one path,
+and the signed-off floorplan was kept.
 
 Cause
 -----
@@ -160,6 +163,39 @@ VDD strap 1.84 um further west than the script now puts it:
      - 0, but the location stitch ended chain 14 on
        ``u_regfile.u_alive_sync.meta``
 
+Sign-off
+--------
+
+The rebuilt layouts came from a clean checkout of commit 638dfdd in
+596 s (eight threads). The partition's whole run failed slack only, on one
+endpoint of the 10,623 in each of func and bist at the slow corner:
+
+.. code-block:: text
+
+   FAIL  slack        58 of 60 items passed
+   fail setup/func/slow_1p08V_125C: -0.10947 ns (at least 0),
+     g_track[0].u_track.u_detector.u_predictor.acc1[12]$_DFF_P_/Q to
+     g_track[0].u_track.u_detector.u_branch_metric.white[1]$_DFF_P_/D
+
+The path is the one that the placement already showed at -0.30 ns. In the
+extracted layout two of its nets carry 136 fF and 96 fF and take 0.73 ns
+and 0.55 ns, so the predictor and branch metric of track 0 lie further
+apart in the taller partition than in run 14's. The flow's routed slack of
++0.02 ns left no room for the extraction. Bench, coverage, LVS, power and
+the timing checks other than slack passed; the run was stopped before its
+DRC, IR and mutants finished, and the top was not signed off.
+
+A fresh review of the changed plan (doc/design_review.rst, "Review of the
+die overhead outline") found faults that also need an answer before the
+outline is tried again, among them the spacing of the two 16 um north
+buses, the west strip's two straps, and the drop through the VSS taps'
+TopMetal1 underpass.
+
+The next attempt needs setup margin on this path (a setup margin for the
+partition's repair, or keeping the detector's units together), and the
+review's answers. There was no time for a second round of whole sign-off
+runs, so the floorplan of run 14 stays, with its layouts of 7628de0.
+
 Open points
 -----------
 
@@ -174,6 +210,5 @@ Open points
   sign-off's extraction).
 - Static drop was not analysed. The VDD current of the north straps now
   passes about 36 um of the partition's TopMetal1 pins under the VSS bus.
-- Neither level was signed off. The router found no violation on the new
-  north buses, but the kit's DRC was not run on them, and the top was not
-  filled or finished.
+- The top was not signed off. The router found no violation on the new
+  north buses, but the kit's DRC was not run on them.

@@ -163,7 +163,8 @@ yet.
    * - `16 <16_die_overhead.rst>`_
      - both
      - north buses over the core, narrower strips, rows in the gap for the
-       outer slices, top density 0.70; partition finished, top routed
+       outer slices, top density 0.70; partition's whole sign-off missed
+       setup by 0.109 ns on one path; not kept
      - partition -0.30 placed, +0.02 routed; top 0.00 placed, +0.614 after
        global routing
      - partition -1.15 placed; top 0.00 placed
@@ -172,6 +173,28 @@ yet.
      - 0 at both levels
      - 6.954 mm2; partition 75.0% placed (was 78.3%), 76.7% routed; no
        logic in the strips (was 20)
+   * - `17 <17_top_hold_cells.rst>`_
+     - ``annecy_rdc``
+     - hold cells by class on the signed-off top; clock tree trial
+     -
+     -
+     - crossings -0.097 without their cells (capture, fast)
+     -
+     -
+     - 682 of 810 hold cells serve the clk_reg and clk_sample crossings;
+       the trial cut the test modes' need but raised the flow's repair to
+       1,724 cells, so it is not carried
+   * - `18 <18_top_channels.rst>`_
+     - ``annecy_rdc``
+     - global routing of the top, what crosses the SRAM channels
+     - -0.22 after repair (wider channels)
+     -
+     -
+     - 12,957 (run 14) and 10,254 (wider channels) tracks over the adjusted
+       capacity, none over the raw
+     -
+     - 530 mm of vertical wire asked of 420 mm of adjusted tracks beside the
+       south row; not carried
    * - `19 <19_one_track.rst>`_
      - ``rdc_pair``
      - synthesis with ``TRACKS_PER_PAIR`` = 1
@@ -181,3 +204,13 @@ yet.
      -
      -
      - 23,413 cells, 322,297 um2 and 2 SRAMs; the parameter stays 2
+   * - `20 <20_release.rst>`_
+     - both
+     - release 1.0: clean checkout to GDS, whole sign-off with record, own
+       checks, release runs
+     - partition +0.415, top +0.240
+     - 0
+     - partition +0.099, top +0.086
+     - 12,957 tracks over the adjusted capacity, none over the raw
+     - 0
+     - layouts equal to run 14's byte for byte; both levels SIGNOFF PASS
