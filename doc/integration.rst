@@ -8,11 +8,12 @@ edge, and times it by its Liberty views. These notes give what the chip must
 provide and what it may assume. The ports' behaviour is specified in
 ``doc/interface.rst`` and the design in ``doc/specification.rst``.
 
-Unless a row names another source, figures come from the layouts signed off
-in run 14 (``runs/14_top_placement.rst``, built from commit 7628de0). Figures
-marked "own checks" come from the project's own checks of that run
-(``make own-checks``, ``make ir-shift``). The final release run will refresh
-them.
+Unless a row names another source, figures come from the release 1.0 run
+(``runs/20_release.rst``), which rebuilt both levels from a clean checkout
+into layouts equal byte for byte to those signed off in run 14
+(``runs/14_top_placement.rst``, built from commit 7628de0), and signed them
+off again with the same figures. Figures marked "own checks" come from the
+project's own checks of that run (``make own-checks``, ``make ir-shift``).
 
 Views
 -----
