@@ -3,42 +3,93 @@
 # control output (reg_ack, m_axis_tvalid, scan_out) may be X or Z.
 #
 #   tools/xcheck.sh [RTL_FOLDER]
+#   tools/xcheck.sh --netlist [--edit SED_FILE]
 #
-# RTL_FOLDER defaults to rtl/. Exits 0 only when the run prints BENCH PASS.
+# RTL_FOLDER defaults to rtl/. --netlist runs the bench on the top's last
+# layout netlist, with the partition's final netlist in its four places and
+# the kit's cell and SRAM models. --edit applies a sed script to a copy of the
+# top's netlist, for the bad case. Exits 0 only when the run prints BENCH PASS.
 set -u
 cd "$(dirname "$0")/.."
 
-rtl=${1:-rtl}
-build=build/tb/xcheck
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-mkdir -p "$build"
-
-if ! command -v poppy > /dev/null; then
-  echo "xcheck: poppy not found" >&2
+rtl=rtl
+netlist=0
+edit=
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --netlist) netlist=1; shift ;;
+    --edit) edit=$2; shift 2 ;;
+    -*) echo "xcheck: unknown option $1" >&2; exit 2 ;;
+    *) rtl=$1; shift ;;
+  esac
+done
+if [ -n "$edit" ] && [ $netlist -eq 0 ]; then
+  echo "xcheck: --edit needs --netlist" >&2
   exit 2
+fi
+
+fail() {
+  echo "xcheck: FAIL ($*)"
+  exit 1
+}
+
+command -v poppy > /dev/null || fail "poppy not found"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
+if [ $netlist -eq 1 ]; then
+  build=build/checks_sim/netlist_xcheck
+else
+  build=build/tb/xcheck
+fi
+mkdir -p "$build"
+rm -f "$build/run.log"
+
+if [ $netlist -eq 1 ]; then
+  pair_netlist=build/flow/rdc_pair/results/ihp-sg13g2/rdc_pair/base/6_final.v
+  [ -f "$pair_netlist" ] || fail "no final netlist of the partition"
+  top_netlist=$(tools/last_netlist.sh annecy_rdc "$build") || fail "no netlist of the top"
+  if [ -n "$edit" ]; then
+    sed -f "$edit" "$top_netlist" > "$build/edited.v" || fail "cannot apply $edit"
+    cmp -s "$top_netlist" "$build/edited.v" && fail "$edit changes nothing"
+    top_netlist=$build/edited.v
+  fi
 fi
 
 # Packages first, as the other builds take them
 {
-  ls "$rtl"/rdc_pkg.sv
-  ls "$rtl"/*_pkg.sv | grep -v '/rdc_pkg.sv$'
-  ls "$rtl"/*.sv | grep -v '_pkg.sv$'
-  echo tb/cells/kit_cells.sv
+  if [ $netlist -eq 1 ]; then
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  else
+    ls "$rtl"/rdc_pkg.sv
+    ls "$rtl"/*_pkg.sv | grep -v '/rdc_pkg.sv$'
+    ls "$rtl"/*.sv | grep -v '_pkg.sv$'
+    echo tb/cells/kit_cells.sv
+  fi
   for macro in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
                RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
     echo "$sram/$macro.v"
   done
+  if [ $netlist -eq 1 ]; then
+    echo "$pair_netlist"
+    echo "$top_netlist"
+  fi
   echo tb/annecy_rdc_tb.sv
 } > "$build/files.f"
 
 # The design's assertions see unknown values before the first reset edge and
 # would end the run there, so they are left out; the bench's other runs keep them.
-timeout 600 poppy sim -DFUNCTIONAL --no-assert -f "$build/files.f" --top annecy_rdc_tb --seed 1 +test=xcheck \
-  > "$build/run.log" 2>&1
+if [ $netlist -eq 1 ]; then
+  timeout 3600 poppy sim -nospecify -DFUNCTIONAL --no-assert --threads 1 -f "$build/files.f" --top annecy_rdc_tb \
+    --seed 1 +test=xcheck > "$build/run.log" 2>&1
+else
+  timeout 600 poppy sim -DFUNCTIONAL --no-assert -f "$build/files.f" --top annecy_rdc_tb --seed 1 +test=xcheck \
+    > "$build/run.log" 2>&1
+fi
 status=$?
 grep -E "^(ERROR|BENCH)" "$build/run.log" | head -20
+[ $netlist -eq 1 ] && echo "netlists $top_netlist and $pair_netlist"
 if [ $status -ne 0 ] || [ "$(grep -E '^BENCH (PASS|FAIL)' "$build/run.log" | tail -1)" != "BENCH PASS" ]; then
-  echo "xcheck: FAIL (exit $status), see $build/run.log"
-  exit 1
+  fail "exit $status, see $build/run.log"
 fi
 echo "xcheck: PASS"
