@@ -3314,6 +3314,17 @@ known data. The design's assertions are left out of that run, because they
 see the unknown values before the first reset edge. On a copy of the RTL
 with the reset of ``reg_ack`` removed, the check fails.
 
+``make netlist-xcheck`` runs the same bench on the top's last layout netlist,
+with the partition's final netlist in its four places and the kit's cell and
+SRAM models. On the layouts of commit 7628de0 it fails. ``reg_ack``,
+``m_axis_tvalid`` and the register reads are known, but ``scan_out`` bits 3,
+8, 13 and 15 stay X for the whole run, and bit 19 up to 310 ns (284 of 285
+checks failed). After stitching, these chains end on data flops without reset
+(``u_sram.rd_data``, ``u_deskew.head``, ``u_axis_out.skid``,
+``u_regfile.xfer_enable``), where the RTL ties ``scan_out`` low. The netlist
+with the input of the ``reg_ack`` output buffer left floating
+(``float_reg_ack.sed``) fails as well, with ``reg_ack`` X.
+
 Netlist simulations and equivalence
 -----------------------------------
 

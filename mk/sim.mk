@@ -5,7 +5,7 @@ include $(ROOT)/tools/sim.mk
 
 EQUIVALENCE_THREADS ?= 2
 
-.PHONY: scan-shift netlist-bist netlist-bist-top-rtl loop-latency equivalence sim-checks sim-bad-cases
+.PHONY: scan-shift netlist-bist netlist-bist-top-rtl netlist-xcheck loop-latency equivalence sim-checks sim-bad-cases
 scan-shift:
 	$(SCAN_SHIFT) rdc_pair
 	$(SCAN_SHIFT) annecy_rdc
@@ -18,6 +18,11 @@ netlist-bist:
 netlist-bist-top-rtl:
 	$(NETLIST_BIST) --top-rtl
 
+netlist-xcheck:
+	@start=$$(date +%s); \
+	$(XCHECK) --netlist; \
+	status=$$?; echo "netlist-xcheck took $$(( $$(date +%s) - start )) s"; exit $$status
+
 loop-latency:
 	scripts/loop_latency.sh
 
@@ -29,7 +34,7 @@ equivalence:
 
 sim-checks:
 	@failed=0; \
-	for target in loop-latency scan-shift netlist-bist equivalence; do \
+	for target in loop-latency scan-shift netlist-bist netlist-xcheck equivalence; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed
@@ -40,4 +45,5 @@ sim-bad-cases:
 	! $(SCAN_SHIFT) rdc_pair --edit tests/cases/sim/swap_scan_out.sed
 	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_stuck_bit.sed
 	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_address_alias.sed
+	! $(XCHECK) --netlist --edit tests/cases/sim/float_reg_ack.sed
 	! $(EQUIVALENCE) annecy_rdc --edit tests/cases/sim/wrong_id.sed
