@@ -253,6 +253,34 @@ bumps to the taps is outside these figures and adds to them.
 Shift draws nearly as much as function because every flop toggles, so the
 stagger below spreads it over five edges.
 
+The maps below give each supply node's drop, VDD and VSS together, binned
+over the die, from dark blue (none) to red (the level's limit); the bar
+under each map is that scale. The top's map shows its own cells, and the
+partitions, whose drop the partition's maps give, stay white. ``make
+ir-maps`` draws them and writes the table of the worst logic cells of each
+net from the release run.
+
+.. list-table::
+
+   * - .. image:: img/ir_annecy_rdc_func.png
+          :width: 300
+     - .. image:: img/ir_annecy_rdc_shift.png
+          :width: 300
+   * - top, functional workload (peak 0.863%)
+     - top, 50 MHz shift (peak 0.670%)
+   * - .. image:: img/ir_rdc_pair_func.png
+          :width: 300
+     - .. image:: img/ir_rdc_pair_shift.png
+          :width: 300
+   * - partition, functional workload (peak 0.250%)
+     - partition, 50 MHz shift (peak 0.139%)
+
+The top's worst VDD drop lies at the south edge below the column, in the
+deskew SRAMs' clock tap buffers, which are furthest from the north taps;
+the worst VSS drop lies at the north end of the column.
+
+.. include:: ir_worst.inc
+
 Clocks
 ------
 
