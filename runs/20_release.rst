@@ -88,6 +88,11 @@ Own checks
      - +7.069 / +0.598 ns
      - +11.499 / +0.220 ns
      - pass
+   * - switch of ``scan_en`` after a staggered shift (setup / hold),
+       commit fb1d551's checks on the same layouts
+     - +16.533 / +3.094 ns
+     - +18.467 / +4.166 ns
+     - pass
    * - sample clock insertion and skew
      - 4.460 / 0.516 ns
      - 1.945 / 0.252 ns
