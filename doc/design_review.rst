@@ -722,3 +722,26 @@ raised the case below. It is kept here with the review's own rows.
      - bench ``resets`` (restart at the hold row); bench ``jump``: every
        decision outside the recovery window against the bit sent. With
        track 0 jumping 0.45 T (``+jump_case=jump_beyond``) it fails
+   * - V2
+     - The four-state run after both resets on the final netlists leaves
+       ``scan_out`` bits 3, 8, 13 and 15 X for the whole run and bit 19
+       until about 310 ns. Those chains end on data flops without a reset
+       (``rd_data`` of two deskew SRAM wrappers, an aligner head bit, the
+       output skid register, a transfer enable of the register file), and
+       the RTL ties ``scan_out`` low.
+     - minor
+     - Open. ``reg_ack``, ``m_axis_tvalid`` and register reads are known.
+       Either the chains end on flops with a reset, or ``scan_out`` is
+       gated by ``test_mode``, or the interface states that ``scan_out`` is
+       undefined outside the test modes.
+     - ``make netlist-xcheck`` (fails, listed in the README)
+   * - V3
+     - The four-state run on the RTL (``tools/xcheck.sh`` without
+       ``--netlist``) no longer compiles in the simulator: it finds no
+       clock for ``$past`` in ``rdc_axis_out``, ``rdc_deskew`` and
+       ``rdc_sram_tp256x32``, whose assertions the run leaves out.
+     - minor
+     - Open. The netlist BIST run avoids it with a copy of the RTL without
+       assertions; the X check needs the same.
+     - ``tools/xcheck.sh`` (fails)
+

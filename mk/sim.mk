@@ -45,5 +45,6 @@ sim-bad-cases:
 	! $(SCAN_SHIFT) rdc_pair --edit tests/cases/sim/swap_scan_out.sed
 	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_stuck_bit.sed
 	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_address_alias.sed
+	! $(NETLIST_BIST) --sram-edit tests/cases/sim/sram_address_alias.sed
 	! $(XCHECK) --netlist --edit tests/cases/sim/float_reg_ack.sed
 	! $(EQUIVALENCE) annecy_rdc --edit tests/cases/sim/wrong_id.sed

@@ -114,9 +114,16 @@ Own checks
      -
      - pass
    * - memory BIST on the final netlists
-     - 24 of 24 SRAMs pass
+     - 24 of 24 SRAMs pass; with an aliased address in the single-port
+       model, 8 of 24 pass and the run fails as it must (44 s)
      -
      - pass
+   * - four-state run after reset on the final netlists (``make
+       netlist-xcheck``, commit bc93ff0, same netlists)
+     - ``reg_ack``, ``m_axis_tvalid`` and register reads known; ``scan_out``
+       bits 3, 8, 13 and 15 stay X and bit 19 until about 310 ns
+     -
+     - fail, listed
    * - static drop in 50 MHz shift with random fill
      - partition 0.139% (51.0 mW), top 0.670% (244.1 mW)
      -
