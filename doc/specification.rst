@@ -3312,7 +3312,10 @@ four-valued logic: both resets, then for 200 cycles no ``reg_ack``,
 ``m_axis_tvalid`` or ``scan_out`` bit may be X or Z, and register reads return
 known data. The design's assertions are left out of that run, because they
 see the unknown values before the first reset edge. On a copy of the RTL
-with the reset of ``reg_ack`` removed, the check fails.
+with the reset of ``reg_ack`` removed, the check failed when it was
+written. The RTL run no longer compiles in the simulator, which finds no
+clock for ``$past`` in three modules (review case V3), so neither run was
+repeated for release 1.0.
 
 ``make netlist-xcheck`` runs the same bench on the top's last layout netlist,
 with the partition's final netlist in its four places and the kit's cell and
