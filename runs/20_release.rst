@@ -129,7 +129,38 @@ Own checks
      -
      - pass
 
-RELEASE_AFTER
+Release runs
+------------
+
+``signoff run --release`` then ran on each level from the same build
+folder, on commit fb1d551, whose design, bench, constraints and flow
+scripts equal those of 3745ede but for the bench's new ``jump`` run and the
+front end's limit case (review cases V1 and C1). A release run takes every
+check, counts mutants by the design's own bench alone, fails on any open
+item and compares its figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS rdc_pair: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS annecy_rdc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's took 1,536 s and the top's 1,452 s. Both records agreed
+with ``runs/signoff.csv`` (16 of 16 figures each). The release runs do not
+read the project's own rows of ``signoff/pending``, so the misses listed
+there (utilization, the strips' keep-outs and the top's hold-cell share)
+stand beside these verdicts.
+
+Hand-off
+--------
+
+``make handoff`` on the release runs' outputs wrote both levels' views in
+42 s and its manifest. The top's LEF matched the DEF (3332.64 x 2087.82 um,
+254 pins), and each Liberty view's 968 port arcs agreed with the timer on
+the database within 2.22 ps in checks and earliest delays and 10.11 ps in
+latest delays at the slow corner (0.55 and 4.13 ps typical, 0.71 and
+2.52 ps fast). ``make handoff-bad-cases`` failed each of its seven damaged
+views, as it must. The drop maps and the test windows were drawn again from
+this run and equal the committed ones.
 
 What was not run
 ----------------
