@@ -20,6 +20,8 @@ help:
 	@echo "pair-views: the partition's LEF and timing views from its latest stage"
 	@echo "pair-check top-check pair-early top-early pair-flow-check top-flow-check"
 	@echo "ci-flow: every level as far as it goes, then all the checks"
+	@echo "signoff: both levels to GDS, whole sign-off of each, own checks; handoff: the views"
+	@echo "own-checks sim-checks ir-shift ir-maps test-windows pictures, and their *-bad-cases"
 	@echo "pictures: both final layouts coloured by unit, into doc/img"
 
 # SOURCES
