@@ -20,7 +20,9 @@ help:
 	@echo "pair-views: the partition's LEF and timing views from its latest stage"
 	@echo "pair-check top-check pair-early top-early pair-flow-check top-flow-check"
 	@echo "ci-flow: every level as far as it goes, then all the checks"
-	@echo "signoff: both levels to GDS, whole sign-off of each, own checks; handoff: the views"
+	@echo "top-scan-out: the scan output ECO on the released top"
+	@echo "signoff: both levels to GDS with the ECOs, whole sign-off of each and of the scan output ECO,"
+	@echo "  own checks; handoff: the views, the top's from the scan output ECO"
 	@echo "own-checks sim-checks ir-shift ir-maps test-windows pictures, and their *-bad-cases"
 	@echo "pictures: both final layouts coloured by unit, into doc/img"
 
@@ -297,6 +299,34 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.
 	$(call hand_off,annecy_rdc,$(ECO_RESULTS)/6_final.def,final.def)
 	$(call hand_off,annecy_rdc,$@,final.gds)
 
+# SCAN OUTPUT ECO
+# Release 1.0's final top with a gate on each scan output
+# (flow/eco_scan_out.tcl), as a flow variant of its own that starts from the
+# ECO variant's final database. Its results are handed off to a folder of
+# their own, so release 1.0's stay beside them.
+SCAN_OUT_RESULTS := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/scan_out
+SCAN_OUT_BUILD   := annecy_rdc_scan_out
+
+.PHONY: top-scan-out
+top-scan-out: $(SCAN_OUT_RESULTS)/6_final.gds
+
+$(SCAN_OUT_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds \
+    $(call stamp,annecy_rdc_scan_out,flow/eco_scan_out.tcl)
+	mkdir -p $(SCAN_OUT_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(SCAN_OUT_RESULTS)/6_eco_start.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(SCAN_OUT_RESULTS)/6_eco_start.sdc
+	$(call stage,annecy_rdc,scan_out,run FLOW_VARIANT=scan_out RUN_SCRIPT=$(FLOW_DIR)/eco_scan_out.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_scan_out)
+	test -f $@
+
+$(SCAN_OUT_RESULTS)/6_final.gds: $(SCAN_OUT_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
+	$(call stage,annecy_rdc,scan_out_gds,do-6_report do-gds FLOW_VARIANT=scan_out)
+	LEVEL_LEFS='$(TECH_LEF) $(CELL_LEF) $(LEFS_annecy_rdc)' LAYOUT_DEF=$(SCAN_OUT_RESULTS)/6_final.def \
+	  LAYOUT_PICTURE=$(FLOW_BUILD)/annecy_rdc/6_scan_out.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_DIR)/layout_picture.tcl > $(FLOW_BUILD)/annecy_rdc/6_scan_out_picture.log 2>&1
+	$(call hand_off,$(SCAN_OUT_BUILD),$(SCAN_OUT_RESULTS)/6_final.def,final.def)
+	$(call hand_off,$(SCAN_OUT_BUILD),$@,final.gds)
+
 # CHECKS
 .PHONY: pair-check top-check pair-early top-early pair-flow-check top-flow-check
 pair-check:
@@ -377,7 +407,7 @@ top-flow-check:
 # check on what it reached. A stage that fails ends the level's run, and the
 # checks still run on the stages before it.
 CI_STAGE_rdc_pair   := gds
-CI_STAGE_annecy_rdc := eco
+CI_STAGE_annecy_rdc := scan-out
 
 .PHONY: ci-flow
 ci-flow:
@@ -396,31 +426,35 @@ ci-flow:
 	exit $$failed
 
 # SIGN-OFF
-# Every level from its RTL to GDS, a whole sign-off run of each, then the
-# project's own checks on the final layouts. It runs outside CI. The sign-off
+# Every level from its RTL to GDS, ECOs included, a whole sign-off run of
+# each level and of the scan output ECO, then the project's own checks on the
+# final layouts. It runs outside CI. The sign-off
 # runs write their figures to runs/signoff.csv, and each step's time is
 # printed.
-SIGNOFF_STEPS := layouts pair-signoff top-signoff own-checks sim-checks ir-shift
+SIGNOFF_STEPS := layouts pair-signoff top-signoff eco-signoff own-checks sim-checks ir-shift
 
-.PHONY: signoff signoff-layouts signoff-pair-signoff signoff-top-signoff
+.PHONY: signoff signoff-layouts signoff-pair-signoff signoff-top-signoff signoff-eco-signoff
 signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
-	  target=$$step; case $$step in layouts|pair-signoff|top-signoff) target=signoff-$$step;; esac; \
+	  target=$$step; case $$step in layouts|*-signoff) target=signoff-$$step;; esac; \
 	  $(MAKE) --no-print-directory $$target || { failed=1; echo "=== $$step FAILED"; }; \
 	  echo "=== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$failed
 
 signoff-layouts:
-	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco
+	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco top-scan-out
 
 signoff-pair-signoff:
 	signoff run signoff/rdc_pair.toml --record -j $(NUM_CORES)
 
 signoff-top-signoff:
 	signoff run signoff/annecy_rdc.toml --record -j $(NUM_CORES)
+
+signoff-eco-signoff:
+	signoff run signoff/annecy_rdc_scan_out.toml --record -j $(NUM_CORES)
 
 # PICTURES
 # Each level's final layout with its cells coloured by unit, for the README.
@@ -431,19 +465,21 @@ PICTURE_CLOCK_annecy_rdc := clk_sample
 PICTURE_WIDTH_rdc_pair   := 1000
 PICTURE_WIDTH_annecy_rdc := 800
 PICTURE_LEFS_rdc_pair    := $(CELL_LEF) $(LEFS_rdc_pair)
+PICTURE_DEF_rdc_pair     := $(PICTURE_BUILD)/rdc_pair/final.def
+PICTURE_DEF_annecy_rdc   := $(PICTURE_BUILD)/$(SCAN_OUT_BUILD)/final.def
 PICTURE_LEFS_annecy_rdc  := $(CELL_LEF) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) \
                             $(PICTURE_BUILD)/flow/rdc_pair/abstract/rdc_pair.lef
 
 .PHONY: pictures
 pictures:
 	$(foreach level,rdc_pair annecy_rdc,QT_QPA_PLATFORM=offscreen $(PYTHON) flow/unit_picture.py $(level) \
-	  --def $(PICTURE_BUILD)/$(level)/final.def $(foreach lef,$(PICTURE_LEFS_$(level)),--lef $(lef)) \
+	  --def $(PICTURE_DEF_$(level)) $(foreach lef,$(PICTURE_LEFS_$(level)),--lef $(lef)) \
 	  --clock-pin $(PICTURE_CLOCK_$(level)) --width $(PICTURE_WIDTH_$(level)) -o doc/img/$(level)_units.png &&) true
 
 -include mk/sim.mk
 -include mk/handoff.mk
 -include mk/checks.mk
 
-# The top's final layout is the ECO's.
-IR_SHIFT_RESULTS_annecy_rdc = $(ECO_RESULTS)
+# The top's final layout is the scan output ECO's.
+IR_SHIFT_RESULTS_annecy_rdc = $(SCAN_OUT_RESULTS)
 -include mk/ir_shift.mk

@@ -6,8 +6,9 @@ CHECKS_THREADS ?= 2
 
 # Whole sign-off runs of each level, whose layout netlist and extracted
 # parasitics the flat checks read.
+# The top's is the scan output ECO's.
 PAIR_SIGNOFF ?= $(BUILD)/signoff/rdc_pair
-TOP_SIGNOFF  ?= $(BUILD)/signoff/annecy_rdc
+TOP_SIGNOFF  ?= $(BUILD)/signoff/annecy_rdc-scan_out
 SLOW_SPEF    := parasitics/slow_1p08V_125C.spef
 FAST_SPEF    := parasitics/fast_1p32V_m40C.spef
 PAIR_NETLIST := $(PAIR_SIGNOFF)/layout/final.v
@@ -92,7 +93,8 @@ own-hold-share: top-estimate
 
 # SCAN TAILS
 # Each level's routed layout, or its placed one until it is routed.
-TOP_LAYOUT  = $(firstword $(wildcard $(BUILD)/annecy_rdc/final.def) $(BUILD)/annecy_rdc/placed.def)
+TOP_LAYOUT  = $(firstword $(wildcard $(BUILD)/$(SCAN_OUT_BUILD)/final.def $(BUILD)/annecy_rdc/final.def) \
+  $(BUILD)/annecy_rdc/placed.def)
 PAIR_LAYOUT = $(firstword $(wildcard $(BUILD)/rdc_pair/final.def) $(BUILD)/rdc_pair/placed.def)
 
 own-chains:

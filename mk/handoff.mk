@@ -7,10 +7,15 @@ HANDOFF_THREADS  ?= 1
 HANDOFF_SDC_MODES := func shift capture bist
 HANDOFF_CORNERS   := slow typ fast
 
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/annecy_rdc
+# The top's views come from the scan output ECO, whose configuration and
+# hand-off folder carry its own name.
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/annecy_rdc-scan_out
 HANDOFF_PAIR_SIGNOFF ?= $(BUILD)/signoff/rdc_pair
-HANDOFF_TOP_ODB      := $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB      := $(SCAN_OUT_RESULTS)/6_final.odb
+HANDOFF_TOP_DEF      := $(SCAN_OUT_RESULTS)/6_final.def
 HANDOFF_PAIR_ODB     := $(call results_dir,rdc_pair)/6_final.odb
+HANDOFF_CONFIG_annecy_rdc := signoff/annecy_rdc_scan_out.toml
+HANDOFF_CONFIG_rdc_pair   := signoff/rdc_pair.toml
 
 # The partition's views as the top and its sign-off read them
 HANDOFF_PAIR_VIEWS := $(BUILD)/rdc_pair
@@ -46,11 +51,11 @@ handoff_session = env HANDOFF_VIEW=$(1) HANDOFF_OUT=$(2) $(4) \
 # reads, and the parasitics those of its sign-off run.
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
-	gds=$$($(PYTHON) scripts/handoff.py files signoff/$(1).toml gds --build $(BUILD)) && cp $$gds $(HANDOFF)/$(1)/$(1).gds
-	def=$$($(PYTHON) scripts/handoff.py files signoff/$(1).toml def --build $(BUILD)) && \
+	gds=$$($(PYTHON) scripts/handoff.py files $(HANDOFF_CONFIG_$(1)) gds --build $(BUILD)) && cp $$gds $(HANDOFF)/$(1)/$(1).gds
+	def=$$($(PYTHON) scripts/handoff.py files $(HANDOFF_CONFIG_$(1)) def --build $(BUILD)) && \
 	$(call handoff_session,netlist,$(HANDOFF)/$(1)/$(1).v,$(HANDOFF)/logs/$(1)_netlist.log,\
 	  HANDOFF_DEF=$$def HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_FILL_CELLS='$(HANDOFF_FILL_CELLS)')
-	def=$$($(PYTHON) scripts/handoff.py files signoff/$(1).toml def --build $(BUILD)) && \
+	def=$$($(PYTHON) scripts/handoff.py files $(HANDOFF_CONFIG_$(1)) def --build $(BUILD)) && \
 	$(call handoff_session,netlist_supply,$(HANDOFF)/$(1)/$(1).pg.v,$(HANDOFF)/logs/$(1)_netlist_supply.log,\
 	  HANDOFF_DEF=$$def HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_FILL_CELLS='$(HANDOFF_FILL_CELLS)')
 	cp $(3)/parasitics/$(CORNER_slow).spef $(HANDOFF)/$(1)/$(1)_slow.spef
@@ -69,7 +74,7 @@ handoff_liberty = $(call handoff_session,liberty,$(HANDOFF)/annecy_rdc/annecy_rd
   HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(CORNER_$(1)).spef \
   HANDOFF_SDC=$(ROOT)/flow/constraints/annecy_rdc.func.sdc HANDOFF_LIBRARY=annecy_rdc_$(1))
 
-HANDOFF_INPUTS := $(HANDOFF_TOP_ODB) $(HANDOFF_PAIR_ODB) $(ECO_RESULTS)/6_final.def $(call results_dir,rdc_pair)/6_final.def \
+HANDOFF_INPUTS := $(HANDOFF_TOP_ODB) $(HANDOFF_PAIR_ODB) $(HANDOFF_TOP_DEF) $(call results_dir,rdc_pair)/6_final.def \
   $(foreach level,TOP PAIR,$(foreach corner,slow typ fast,$(HANDOFF_$(level)_SIGNOFF)/parasitics/$(CORNER_$(corner)).spef) \
     $(HANDOFF_$(level)_SIGNOFF)/report.json) \
   $(foreach view,rdc_pair.lef $(foreach corner,$(HANDOFF_CORNERS),rdc_pair_$(corner).lib),$(HANDOFF_PAIR_VIEWS)/$(view))
@@ -78,7 +83,7 @@ HANDOFF_INPUTS := $(HANDOFF_TOP_ODB) $(HANDOFF_PAIR_ODB) $(ECO_RESULTS)/6_final.
 handoff: handoff-views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
 	$(PYTHON) scripts/handoff.py manifest --views $(HANDOFF) --out $(HANDOFF)/manifest.txt \
-	  --level annecy_rdc=$(HANDOFF_TOP_SIGNOFF)/report.json:$(ECO_RESULTS)/6_final.def \
+	  --level annecy_rdc=$(HANDOFF_TOP_SIGNOFF)/report.json:$(HANDOFF_TOP_DEF):$(SCAN_OUT_BUILD) \
 	  --level rdc_pair=$(HANDOFF_PAIR_SIGNOFF)/report.json:$(call results_dir,rdc_pair)/6_final.def
 
 handoff-views:
@@ -112,7 +117,7 @@ handoff-check:
 	mkdir -p $(HANDOFF_TIMING)
 	@failed=0; \
 	$(PYTHON) scripts/check_handoff.py lef --lef $(HANDOFF_VIEWS)/annecy_rdc.lef \
-	  --def $(ECO_RESULTS)/6_final.def --macro annecy_rdc || failed=1; \
+	  --def $(HANDOFF_TOP_DEF) --macro annecy_rdc || failed=1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  if [ ! -f $(HANDOFF_TIMING)/timing_$$corner.txt ] || [ $(HANDOFF_TOP_ODB) -nt $(HANDOFF_TIMING)/timing_$$corner.txt ]; then \
 	    case $$corner in \
@@ -153,7 +158,7 @@ handoff-bad-cases:
 	  fi; \
 	done; \
 	if $(PYTHON) scripts/handoff.py manifest --views $(HANDOFF) --out $(HANDOFF_BAD)/manifest.txt \
-	    --level annecy_rdc=$(HANDOFF_BAD)/report.json:$(ECO_RESULTS)/6_final.def \
+	    --level annecy_rdc=$(HANDOFF_BAD)/report.json:$(HANDOFF_TOP_DEF):$(SCAN_OUT_BUILD) \
 	    --level rdc_pair=$(HANDOFF_PAIR_SIGNOFF)/report.json:$(call results_dir,rdc_pair)/6_final.def > $(HANDOFF_BAD)/manifest.log 2>&1; then \
 	  echo "bad case manifest passed"; failed=1; \
 	else \

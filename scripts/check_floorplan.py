@@ -352,6 +352,7 @@ def check_layers(design, settings, level, report):
 
 OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "L_LO", "L_HI", "GCLK")
 REPEATERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
+OUTPUT_GATES = ("sg13g2_and2_",)
 
 
 def trace_chains(design, level):
@@ -381,12 +382,20 @@ def trace_chains(design, level):
             driver = driver_of.get(net_of.get((driver[0], "A")))
         return driver, inversions
 
+    # The top's scan outputs may each pass an AND gate with test_mode, whose
+    # A input carries the chain.
+    def output_source(net):
+        driver = driver_of.get(net)
+        if driver and design.components.get(driver[0], ("",))[0].startswith(OUTPUT_GATES):
+            net = net_of.get((driver[0], "A"))
+        return source(net)
+
     chains = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
             if instance == "PIN" and re.fullmatch(r"scan_out\[\d+\]", pin):
                 chain = int(re.search(r"\d+", pin).group())
-                driver, inversions = source(net)
+                driver, inversions = output_source(net)
                 flops = []
                 seen = set()
                 while driver and driver[0] in design.components and driver[0] not in seen:

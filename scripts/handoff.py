@@ -64,8 +64,12 @@ def git(*arguments):
                           text=True).stdout.strip()
 
 
-def check_level(level, report_path, database_def, views):
-    """The sign-off run judged the layout handed off, from these sources."""
+def check_level(level, report_path, database_def, views, folder):
+    """The sign-off run judged the layout handed off, from these sources.
+
+    The run read the level's layout from build/FOLDER, which an ECO names
+    after itself.
+    """
     with open(report_path) as handle:
         report = json.load(handle)
     if report.get("top") != level:
@@ -75,12 +79,13 @@ def check_level(level, report_path, database_def, views):
     # Layout: the DEF of the database the views came from, and every handed
     # off file that the run read, are the run's own. A GDS carries the time
     # it was written, so a GDS written again from the same layout fails too.
-    handed = {f"build/{level}/final.def": database_def}
+    handed = {f"build/{folder}/final.def": database_def}
     for name in inputs:
         match = re.fullmatch(r"build/(\w+)/(final\.gds|\w+\.lef|\w+_(?:slow|typ|fast)\.lib)", name)
         if match:
-            folder, file = match.groups()
-            handed[name] = os.path.join(views, folder, f"{folder}.gds" if file == "final.gds" else file)
+            read_from, file = match.groups()
+            view = level if read_from == folder else read_from
+            handed[name] = os.path.join(views, view, f"{view}.gds" if file == "final.gds" else file)
     for name, path in handed.items():
         if name not in inputs:
             raise ValueError(f"{report_path} lists no {name}")
@@ -108,8 +113,9 @@ def manifest(arguments):
     notes = []
     for entry in arguments.level:
         level, paths = entry.split("=", 1)
-        report_path, database_def = paths.split(":", 1)
-        verdict, sources = check_level(level, report_path, database_def, arguments.views)
+        report_path, database_def, *folder = paths.split(":")
+        verdict, sources = check_level(level, report_path, database_def, arguments.views,
+                                       folder[0] if folder else level)
         notes.append(f"{level}: sign-off verdict {verdict}, its {sources} sources unchanged at {head[:12]}")
 
         folder = os.path.join(arguments.views, level)
@@ -158,7 +164,7 @@ def main():
     listing.add_argument("--views", required=True)
     listing.add_argument("--out", required=True)
     listing.add_argument("--level", action="append", required=True,
-                         help="LEVEL=REPORT:DEF, the sign-off run and the DEF of the database")
+                         help="LEVEL=REPORT:DEF[:FOLDER], the sign-off run, the DEF of the database and the build folder that the run read it from (default LEVEL)")
 
     arguments = parser.parse_args()
     try:

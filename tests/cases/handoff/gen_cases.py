@@ -124,7 +124,9 @@ def main():
     # A sign-off run of another layout
     with open(arguments.report) as handle:
         report = json.load(handle)
-    report["inputs"]["build/annecy_rdc/final.def"] = "0" * 64
+    for name in report["inputs"]:
+        if re.fullmatch(r"build/\w+/final\.def", name):
+            report["inputs"][name] = "0" * 64
     with open(os.path.join(arguments.out, "report.json"), "w") as handle:
         json.dump(report, handle, indent=1)
 
