@@ -38,7 +38,7 @@ Clocks and resets
      - shift clocks, 50 MHz, group 0 the top, group g+1 partition g
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - in, out
-     - scan chains
+     - scan chains, ``scan_out`` 0 while ``test_mode`` is 0
 
 Each reset port may change at any time. What a reset does, alone or with the
 other, and its minimum length are given under "Resets".
@@ -724,6 +724,14 @@ until a write of 1 clears them.
 
 Scan test
 ---------
+
+While ``test_mode`` is 0, every ``scan_out`` bit is 0, from power-up on and
+whatever the resets, clocks and chains do. An AND gate with ``test_mode``
+beside each pin gives this, so that the block's test outputs are known and
+quiet in functional and BIST operation. A chain that ended on a flop with a
+reset would have been known only after a reset and would still toggle with
+functional data. In shift and capture each bit is its chain's last flop, one
+gate later.
 
 A scan test holds ``test_mode`` at 1 through every shift and capture, and
 ``scan_en`` chooses between them. No check times a change of ``test_mode``,

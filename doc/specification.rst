@@ -579,7 +579,7 @@ With ``T`` = ``TRACKS_PER_PAIR`` = 2:
      - 5 each
      - in, out
      - scan chain heads and ends, ``scan_out`` low until the chains are
-       stitched
+       stitched (the partition's; the top's are 0 outside test)
    * - ``adc_data``, ``adc_valid``
      - 6T, T
      - in
@@ -1695,10 +1695,13 @@ count from the group before the one that takes them (groups 4, 1, 2 and 3),
 0 to 3 ns, so that group p + 1 takes them 4 ns and a clock tree later.
 Counted from group 0's mean arrival, as in capture, they left the first
 flop of ``u_pair0``'s chains 1.42 ns short (run 13), and a budget counted
-from ``scan_clk[0]`` at its pin would move the locked budgets' reference. Outside test mode the scan ports are timed like
-the samples, although nothing uses them, so that they need no exception. A
-chain may end on a flop of the register file, so ``scan_out`` is timed
-against both functional clocks.
+from ``scan_clk[0]`` at its pin would move the locked budgets' reference.
+Outside test mode the scan ports are timed like the samples, although
+nothing uses them, so that they need no exception. A chain may end on a flop
+of the register file, so ``scan_out`` is timed against both functional
+clocks. Since release 1.1 the gates hold ``scan_out`` at 0 outside test, so
+its output budgets there find no path, and its paths are timed in shift and
+capture.
 
 .. list-table::
    :header-rows: 1
@@ -2685,8 +2688,9 @@ first global placement, the chains are stitched by location.
 This gives 5 x 1004 flops in each partition. Of the top's 3535 flops, 2918
 are in the sample domain and 617 in the register domain, so the tails hold
 182 or 183 and 154 or 155 flops, and the chains 1158 to 1187, within 2.5% of
-each other. Buffers and inverter pairs that
-placement puts on a chain are allowed.
+each other. Buffers and inverter pairs that placement puts on a chain are
+allowed, and at the top the AND gate at each scan output (see "Scan outputs
+outside test").
 
 Clock tree
 ~~~~~~~~~~
@@ -2816,6 +2820,63 @@ there, and loaded their nets past 300 fF.
 
 The result is a flow variant of its own (``eco``), whose final stage and GDS
 are what sign-off reads.
+
+Scan outputs outside test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside the test modes every ``scan_out`` bit is 0 from power-up on, and in
+shift and capture it carries its chain's tail. An AND gate
+(``scan_out_gate_c``, ``sg13g2_and2_1``) stands between each chain's last
+cell, a port buffer or a hold delay, and the pin, and takes ``test_mode``
+from one buffer among the gates (``scan_out_enable_buf``). The buffer taps
+the net of ``test_mode``'s tree that runs east along the south strip
+towards the partitions' ``test_mode`` pins, whose nearest pin lies 451 um
+west of the scan outputs' centre. Release 1.0 drove the
+pins straight from the chains, so the four chains that end on data flops
+without a reset (review case V2) left their bits unknown, and every bit
+toggled with functional data.
+
+We did not end each chain on a flop with a reset instead. A reset is
+synchronous, so such a bit is known only after clock edges under reset,
+and it then still follows functional data on every cycle, which a chip
+expects its test outputs not to do. It would also restitch the top's
+tails, which are cut by clock domain for the stagger, and reroute their
+long nets through the column. The gate leaves every chain as it is.
+
+The change is a functional ECO on release 1.0's routed top (``make
+top-scan-out``, ``flow/eco_scan_out.tcl``), in a flow variant of its own
+(``scan_out``) that starts from the ``eco`` variant's final database. The
+RTL, constraints and flow scripts of release 1.0 are unchanged, so ``make``
+still rebuilds release 1.0's databases. The RTL already ties ``scan_out``
+low, which the ECO's netlist gives outside test as well, so no RTL or bench
+patch is needed. The ECO script:
+
+- finds the 20 ``scan_out`` drivers and ``test_mode``'s tree by query,
+- adds the 21 cells, removes the fill within 20 um and two rows of each
+  and legalizes only the new cells, with every other cell locked, then
+  fails if any start cell moved,
+- removes the wires of every net whose pins changed (the 20 port nets and
+  the tapped net) and routes those and the 21 new nets,
+- repairs antennas with the margin of the first ECO, requires a clean
+  route, and fills the gaps again.
+
+The first trial put the gates ahead of the drivers, on the chains' tails.
+The router then moved 94 neighbours of those long nets, and 136 nets were
+rerouted. With the gates after the drivers, and the buffer among them
+rather than at the tapped pin, where it moved one neighbour's wire, the
+router touches exactly the 42 nets of the plan. The gates stand within
+9 um of their drivers (Manhattan distance), except ``scan_out_gate_4`` and
+``scan_out_gate_9`` at 20 and 36 um, where the rows are full of logic.
+
+The ECO's own sign-off configuration (``signoff/annecy_rdc_scan_out.toml``)
+includes the same locked limits. Its ``[frozen]`` table starts from release
+1.0's final DEF and keeps ports, pins, pin order, outline, clock tree and
+the placement of every start cell. The new cells change nothing that is
+kept, so nothing is excepted. Its goals bound the change's size from the
+plan: at most 21 cells added, no cell moved, at most 42 nets rerouted.
+Equivalence there holds ``test_mode`` at 0 as well as ``scan_en``, and
+compares ``scan_out``. The partition keeps release 1.0's layout and
+sign-off.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
