@@ -689,6 +689,40 @@ the outline is tried again.
        power (specification, "Power grid").
      - sign-off IR (runs/20)
 
+Findings for the next base layout
+---------------------------------
+
+Release 1.0's sign-off reports show the case below. It needs a change to
+the partition or to the top's base layout, which the ECOs on the released
+top leave as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The top's worst shift setup path (+0.240 ns, slow corner, against
+       the 6.666 ns crossing bound) starts at ``u_pair3/sts_active[7]``,
+       which leaves the partition at 3.24 ns with 207 fF on its pin and a
+       1.07 ns slew. The status mux then takes 3.56 ns in four gates
+       (1.41 ns in the first ``a22oi_1``, which the slew and 79 fF slow),
+       and two hold delay cells of the capture crossing add 1.04 ns before
+       ``u_cfg_cdc.read_staged[1]/D``. The status outputs leave the
+       partition through weak drivers over long wires, and the crossing's
+       hold cells sit on the same path.
+     - minor
+     - Open for the next base layout: a stronger port driver on the
+       partition's status outputs, or a repeater at the top beside each
+       partition's status pins, which would also shorten what the hold
+       cells have to pad.
+     - sign-off timing, shift mode (runs/20; the ECO of release 1.1 leaves
+       the path as it is)
+
 Found in verification
 ---------------------
 

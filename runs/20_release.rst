@@ -52,6 +52,11 @@ Steps
 The runs shared the machine with other work, so the times are upper bounds.
 The largest process held 5.4 GB.
 
+Later commits than 3745ede put the four-state run on the final netlists
+into ``sim-checks``. On those commits the target also ends with that step
+failed, with ``scan_out`` bits unknown after reset (review case V2), which
+release 1.1's ECO mends.
+
 Sign-off figures
 ----------------
 
