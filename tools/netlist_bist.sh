@@ -60,25 +60,9 @@ fi
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$pair_netlist"
   if [ $top_rtl -eq 1 ]; then
-    # The top's RTL, all but the partition's own module. The simulator
-    # refuses a sampled value function in a disable condition without a clock
-    # of its own even with assertions off, so a copy without the assertions
-    # is simulated.
-    python3 - "$build/rtl" <<'PYTHON'
-import json
-import pathlib
-import re
-import sys
-folder = pathlib.Path(sys.argv[1])
-folder.mkdir(exist_ok=True)
-for file in json.load(open('design.json'))['files']:
-    if file == 'rtl/rdc_pair.sv':
-        continue
-    text = pathlib.Path(file).read_text()
-    text = re.sub(r'^\s*assert property \(.*?\);\s*$', '', text, flags=re.S | re.M)
-    (folder / pathlib.Path(file).name).write_text(text)
-    print(folder / pathlib.Path(file).name)
-PYTHON
+    # The top's RTL, all but the partition's own module
+    rtl_files=$(python3 -c "import json; print('\\n'.join(json.load(open('design.json'))['files']))" | grep -vx rtl/rdc_pair.sv)
+    tools/strip_assertions.py "$build/rtl" $rtl_files
   else
     echo "$top_netlist"
   fi
