@@ -1,5 +1,5 @@
 #!/bin/bash
-# Prints the path of a level's last layout netlist: the ECO's or the final
+# Prints the path of a level's last layout netlist: the last ECO's or the final
 # stage's own, or one written into FOLDER from the furthest stage whose
 # database is newer than the one before it.
 #
@@ -26,10 +26,16 @@ if [ -z "$stage" ]; then
   exit 1
 fi
 
-# The ECO variant's final netlist, where it is newer than the base's final
-# database it started from.
+# An ECO variant's final netlist counts where it is newer than the layout it
+# started from (base 6_final.odb, then eco, then scan_out on the top).
 eco=$(dirname "$results")/eco
+scan_out=$(dirname "$results")/scan_out
 if [ "$stage" = 6_final ] && [ -f "$eco/6_final.v" ] && [ "$eco/6_final.v" -nt "$results/6_final.odb" ]; then
+  if [ "$level" = annecy_rdc ] && [ -f "$scan_out/6_final.v" ] && [ "$scan_out/6_final.v" -nt "$eco/6_final.v" ]; then
+    echo "$level: netlist of the scan_out ECO" >&2
+    echo "$scan_out/6_final.v"
+    exit 0
+  fi
   echo "$level: netlist of the ECO" >&2
   echo "$eco/6_final.v"
   exit 0
