@@ -4,8 +4,9 @@
 #   tools/eqcheck.sh LEVEL [--netlist FILE] [--threads N] [--edit SED_FILE]
 #
 # LEVEL is rdc_pair or annecy_rdc. The top is compared with its partitions as
-# black boxes. --edit applies a sed script to a copy of the RTL, for the bad
-# case. Exits 0 only when eqcheck proves the two equal.
+# black boxes and test_mode held at 0 as well. --edit applies a sed script to
+# a copy of the RTL, for the bad case. Exits 0 only when eqcheck proves the two
+# equal.
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -25,9 +26,17 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# The partition's scan_out is driven by the chains alone, so it leaves the
+# reference and becomes a plain wire in a copy of the netlist. The top's is
+# gated by test_mode in the netlist and 0 in the RTL, so with test_mode held at
+# 0 it stays in the comparison.
 case "$level" in
-  rdc_pair)   design=designs/rdc_pair.json; boxes=; clocks=clk; control_rule=on ;;
-  annecy_rdc) design=design.json; boxes=rdc_pair; clocks="clk_sample clk_reg scan_clk"; control_rule=off ;;
+  rdc_pair)
+    design=designs/rdc_pair.json; boxes=; clocks=clk; control_rule=on
+    constants="scan_en: 0"; removed_port=scan_out ;;
+  annecy_rdc)
+    design=design.json; boxes=rdc_pair; clocks="clk_sample clk_reg scan_clk"; control_rule=off
+    constants="scan_en: 0, test_mode: 0"; removed_port= ;;
   *) echo "usage: tools/eqcheck.sh rdc_pair|annecy_rdc [--netlist FILE] [--threads N] [--edit SED_FILE]" >&2; exit 2 ;;
 esac
 
@@ -50,9 +59,10 @@ mkdir -p "$work/in"
 [ -n "$netlist" ] || netlist=$(tools/last_netlist.sh $level "$work") || fail "no netlist of $level"
 [ -f "$netlist" ] || fail "no netlist $netlist"
 
-# The scan outputs are driven by the chains only: they leave the reference and
-# become plain wires in a copy of the netlist.
-python3 - "$netlist" "$work/in/net.v" scan_out <<'EOF' || fail "scan_out not found in $netlist"
+if [ -z "$removed_port" ]; then
+  cp "$netlist" "$work/in/net.v" || fail "cannot copy $netlist"
+else
+  python3 - "$netlist" "$work/in/net.v" $removed_port <<'EOF' || fail "$removed_port not found in $netlist"
 import re
 import sys
 source, target, port = sys.argv[1:]
@@ -66,6 +76,7 @@ if count != 1 or declared != 1:
     sys.exit(1)
 open(target, 'w').write(text)
 EOF
+fi
 
 # REFERENCE
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $design)
@@ -85,13 +96,14 @@ for macro in $(grep -oE '^\s*RM_IHPSG13_\w+' "$work/in/net.v" | sort -u); do
   libs="$libs $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
 done
 ref_options=
+[ -n "$removed_port" ] && ref_options="--remove-port $removed_port"
 for lib in $libs; do
   ref_options="$ref_options --lib $lib"
 done
 for box in $boxes; do
   ref_options="$ref_options --blackbox $box"
 done
-(cd "$work" && gatesyn ref --top $level $ref_options --remove-port scan_out \
+(cd "$work" && gatesyn ref --top $level $ref_options \
   --findings in/findings.txt -o in/ref.v $sources > ref.log 2>&1) || fail "no reference, see $work/ref.log"
 
 # JOB
@@ -109,7 +121,7 @@ for clock in $clocks; do
 done
 liberty_list=$(for lib in $libs; do printf ", '%s'" "$lib"; done)
 sed -e "s|@TOP@|$level|" -e "s|@LIBERTY@|${liberty_list#, }|" -e "s|@CLOCKS@|${clock_list#, }|" \
-    -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+    -e "s|@CONTROL_RULE@|$control_rule|" -e "s|@CONSTANTS@|$constants|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
     tools/eqcheck.job > "$work/job.yaml"
 
 # PROOF
