@@ -5,7 +5,10 @@ include $(ROOT)/tools/sim.mk
 
 EQUIVALENCE_THREADS ?= 2
 
-.PHONY: scan-shift netlist-bist netlist-bist-top-rtl netlist-xcheck loop-latency equivalence sim-checks sim-bad-cases
+# Release 1.0's top, whose scan_out bits are the bare chain tails
+RELEASE_TOP_NETLIST := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/eco/6_final.v
+
+.PHONY: scan-shift netlist-bist netlist-bist-top-rtl xcheck-rtl netlist-xcheck loop-latency equivalence sim-checks sim-bad-cases
 scan-shift:
 	$(SCAN_SHIFT) rdc_pair
 	$(SCAN_SHIFT) annecy_rdc
@@ -17,6 +20,11 @@ netlist-bist:
 
 netlist-bist-top-rtl:
 	$(NETLIST_BIST) --top-rtl
+
+xcheck-rtl:
+	@start=$$(date +%s); \
+	$(XCHECK); \
+	status=$$?; echo "xcheck-rtl took $$(( $$(date +%s) - start )) s"; exit $$status
 
 netlist-xcheck:
 	@start=$$(date +%s); \
@@ -34,7 +42,7 @@ equivalence:
 
 sim-checks:
 	@failed=0; \
-	for target in loop-latency scan-shift netlist-bist netlist-xcheck equivalence; do \
+	for target in loop-latency scan-shift netlist-bist xcheck-rtl netlist-xcheck equivalence; do \
 	  $(MAKE) --no-print-directory $$target || failed=1; \
 	done; \
 	exit $$failed
@@ -47,4 +55,7 @@ sim-bad-cases:
 	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_address_alias.sed
 	! $(NETLIST_BIST) --sram-edit tests/cases/sim/sram_address_alias.sed
 	! $(XCHECK) --netlist --edit tests/cases/sim/float_reg_ack.sed
+	test -f $(RELEASE_TOP_NETLIST)
+	! $(XCHECK) --netlist --top-netlist $(RELEASE_TOP_NETLIST)
 	! $(EQUIVALENCE) annecy_rdc --edit tests/cases/sim/wrong_id.sed
+	! $(EQUIVALENCE) annecy_rdc --netlist $(RELEASE_TOP_NETLIST) --threads $(EQUIVALENCE_THREADS)
