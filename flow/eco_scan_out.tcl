@@ -93,9 +93,9 @@ puts "ECO $ports scan outputs, drivers centred at ([micron $centre_x], [micron $
 
 # TEST MODE TAP
 # test_mode reaches the clock root and the partitions through a tree of
-# buffers and inverters. The gates take it from a new buffer among them, fed
+# buffers and inverters. The gates take it from new buffers among them, fed
 # from the net of true polarity whose nearest pin lies closest to the scan
-# outputs. Placed at that pin instead, the buffer made the router move a
+# outputs. A buffer placed at that pin instead made the router move a
 # neighbour's wire.
 set tap NULL
 set tap_distance {}
@@ -140,14 +140,10 @@ global_route -start_incremental
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
-set enable_net [odb::dbNet_create $block scan_out_enable]
-set enable [odb::dbInst_create $block $buffer_master scan_out_enable_buf]
-$enable setLocation $centre_x $centre_y
-$enable setPlacementStatus PLACED
-[$enable findITerm A] connect $tap
-[$enable findITerm X] connect $enable_net
 
-set added [list $enable]
+# GATES
+set added {}
+set gates {}
 dict for {name driver} $drivers {
   set bit [regsub {scan_out\[(\d+)\]} $name {\1}]
   set driver_output [output_pin $driver]
@@ -160,9 +156,35 @@ dict for {name driver} $drivers {
   $driver_output disconnect
   $driver_output connect $driven
   [$gate findITerm A] connect $driven
-  [$gate findITerm B] connect $enable_net
   [$gate findITerm X] connect $port_net
+  lappend gates [list $x $gate]
   lappend added $gate
+}
+
+# ENABLE BUFFERS
+# The kit's fanout limit is 8, and test_mode is a constant in every mode, so
+# no timing check would see an overload. The gates are taken from west to
+# east in groups of at most seven, each with its own buffer at the group's
+# centre, and the three buffers load the tapped net.
+set per_buffer 7
+set gates [lsort -integer -index 0 $gates]
+set groups [expr {([llength $gates] + $per_buffer - 1) / $per_buffer}]
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $gates [expr {$group * $per_buffer}] [expr {($group + 1) * $per_buffer - 1}]]
+  set sum_x 0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 0]}]
+  }
+  set enable_net [odb::dbNet_create $block scan_out_enable_$group]
+  set enable [odb::dbInst_create $block $buffer_master scan_out_enable_buf_$group]
+  $enable setLocation [expr {$sum_x / [llength $members]}] $centre_y
+  $enable setPlacementStatus PLACED
+  [$enable findITerm A] connect $tap
+  [$enable findITerm X] connect $enable_net
+  foreach member $members {
+    [[lindex $member 1] findITerm B] connect $enable_net
+  }
+  lappend added $enable
 }
 puts "ECO [llength $added] cells added"
 

@@ -37,8 +37,9 @@ sdc = ["flow/constraints/annecy_rdc.bist.sdc"]
 # In test modes the tester drives and strobes the functional ports with their
 # functional budgets, against the scan clock of the group that takes them, the
 # scan inputs in shift against the group before the one that takes them, and
-# the other test pins at a quarter of the shift period. Outside test modes the scan
-# ports are timed like the samples, though nothing uses them.
+# the other test pins at a quarter of the shift period. Outside test modes
+# scan_in is timed like the samples, though nothing uses it, and scan_out,
+# which the gates hold at 0 there, keeps the same budget and has no path.
 [[timing.port]]
 name = ["sample_rst_n", "reg_rst_n", "scan_out*"]
 modes = ["shift", "capture"]
@@ -130,20 +131,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 # ECO
 # Release 1.0's final top is the start. The ECO adds one AND gate between
-# each of the 20 scan output drivers and its pin, and one buffer that takes
-# test_mode to them. No start cell moves, and the new cells change nothing
+# each of the 20 scan output drivers and its pin, and three buffers that
+# take test_mode to them. No start cell moves, and the new cells change nothing
 # that is kept, so nothing is excepted.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on release 1.0's routed top: only the scan outputs' gates and their enable buffer are added"
+reason = "a functional ECO on release 1.0's routed top: only the scan outputs' gates and their enable buffers are added"
 
-# The plan: 21 new cells, and 42 nets routed again (the 20 port nets, now
-# driven by the gates, the 20 nets from each driver to its gate, the enable
-# net and the test_mode net that it taps).
+# The plan: 23 new cells (20 gates and 3 enable buffers, since the kit's
+# fanout limit is 8), and 44 nets routed again (the 20 port nets, now driven
+# by the gates, the 20 nets from each driver to its gate, the 3 enable nets
+# and the test_mode net that the buffers tap).
 [[goal]]
 figure = "cells_added"
-max = 21
+max = 23
 
 [[goal]]
 figure = "cells_moved"
@@ -151,7 +153,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 44
 
 # POWER
 # Five feed points per rail on the north TopMetal2 buses, one below each tap,
