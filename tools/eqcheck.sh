@@ -1,7 +1,7 @@
 #!/bin/bash
 # Equivalence of a level's last layout netlist with its RTL, scan held off.
 #
-#   tools/eqcheck.sh LEVEL [--netlist FILE] [--threads N] [--edit SED_FILE]
+#   tools/eqcheck.sh LEVEL [--netlist FILE] [--threads N] [--edit SED_FILE] [--test-mode-free]
 #
 # LEVEL is rdc_pair or annecy_rdc. The top is compared with its partitions as
 # black boxes and test_mode held at 0 as well. --edit applies a sed script to
@@ -16,12 +16,14 @@ shift || true
 edit=
 netlist=
 threads=2
+test_mode_free=0
 budget=3000
 while [ $# -gt 0 ]; do
   case "$1" in
     --edit) edit=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
+    --test-mode-free) test_mode_free=1; shift ;;
     *) echo "eqcheck: unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -37,11 +39,21 @@ case "$level" in
   annecy_rdc)
     design=design.json; boxes=rdc_pair; clocks="clk_sample clk_reg scan_clk"; control_rule=off
     constants="scan_en: 0, test_mode: 0"; removed_port= ;;
-  *) echo "usage: tools/eqcheck.sh rdc_pair|annecy_rdc [--netlist FILE] [--threads N] [--edit SED_FILE]" >&2; exit 2 ;;
+  *) echo "usage: tools/eqcheck.sh rdc_pair|annecy_rdc [--netlist FILE] [--threads N] [--edit SED_FILE] [--test-mode-free]" >&2; exit 2 ;;
 esac
 
+# --test-mode-free gives the top the partition's form of the proof, with
+# test_mode free and scan_out removed, so that the RTL's test-mode logic (the
+# clock muxes, the reset bypasses and the partitions' test_mode pins) is
+# compared too.
+name=$level
+if [ $test_mode_free -eq 1 ]; then
+  [ "$level" = annecy_rdc ] || { echo "eqcheck: --test-mode-free is for annecy_rdc" >&2; exit 2; }
+  constants="scan_en: 0"; removed_port=scan_out; name=${level}_test_mode_free
+fi
+
 fail() {
-  echo "eqcheck $level: FAIL ($*)"
+  echo "eqcheck $name: FAIL ($*)"
   exit 1
 }
 
@@ -52,7 +64,7 @@ done
 # The tool refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one below.
 mkdir -p build/checks_sim
-work=$(readlink -f build/checks_sim)/eqcheck/$level
+work=$(readlink -f build/checks_sim)/eqcheck/$name
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -130,6 +142,6 @@ start=$(date +%s)
 status=$?
 seconds=$(( $(date +%s) - start ))
 grep -E "Verdict" "$work/run.log" | tail -1 | sed 's/^.*\] //' | cut -c1-300
-echo "FIGURE eqcheck_${level}_seconds $seconds"
+echo "FIGURE eqcheck_${name}_seconds $seconds"
 [ $status -eq 0 ] || fail "exit $status after $seconds s, see $work/run.log"
-echo "eqcheck $level: PASS"
+echo "eqcheck $name: PASS"

@@ -3,3 +3,4 @@ SCAN_SHIFT   := tools/scan_shift.sh
 NETLIST_BIST := tools/netlist_bist.sh
 XCHECK       := tools/xcheck.sh
 EQUIVALENCE  := tools/eqcheck.sh
+LAST_NETLIST := tools/last_netlist.sh
