@@ -34,10 +34,13 @@ netlist-xcheck:
 loop-latency:
 	scripts/loop_latency.sh
 
+# The top is proved twice: with test_mode held at 0, where its scan outputs
+# are compared, and with test_mode free and the scan outputs left out.
 equivalence:
 	@start=$$(date +%s); \
 	$(EQUIVALENCE) rdc_pair --threads $(EQUIVALENCE_THREADS) && \
-	$(EQUIVALENCE) annecy_rdc --threads $(EQUIVALENCE_THREADS); \
+	$(EQUIVALENCE) annecy_rdc --threads $(EQUIVALENCE_THREADS) && \
+	$(EQUIVALENCE) annecy_rdc --test-mode-free --threads $(EQUIVALENCE_THREADS); \
 	status=$$?; echo "equivalence took $$(( $$(date +%s) - start )) s"; exit $$status
 
 sim-checks:
@@ -59,3 +62,8 @@ sim-bad-cases:
 	! $(XCHECK) --netlist --top-netlist $(RELEASE_TOP_NETLIST)
 	! $(EQUIVALENCE) annecy_rdc --edit tests/cases/sim/wrong_id.sed
 	! $(EQUIVALENCE) annecy_rdc --netlist $(RELEASE_TOP_NETLIST) --threads $(EQUIVALENCE_THREADS)
+	top=$$($(LAST_NETLIST) annecy_rdc $(BUILD)/checks_sim/cases) && mkdir -p $(BUILD)/checks_sim/cases && \
+	  sed -f tests/cases/sim/pair0_test_mode_low.sed $$top > $(BUILD)/checks_sim/cases/pair0_test_mode_low.v && \
+	  ! cmp -s $$top $(BUILD)/checks_sim/cases/pair0_test_mode_low.v
+	! $(EQUIVALENCE) annecy_rdc --test-mode-free --netlist $(BUILD)/checks_sim/cases/pair0_test_mode_low.v \
+	  --threads $(EQUIVALENCE_THREADS)
