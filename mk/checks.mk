@@ -141,3 +141,5 @@ own-bad-cases:
 	! $(PYTHON) scripts/hold_share.py --level annecy_rdc=$(BAD_INPUTS)/top.v rdc_pair=$(BAD_INPUTS)/block.v \
 	  --copies rdc_pair=4
 	! $(PYTHON) scripts/scan_chains.py --def $(BAD_INPUTS)/mixed_tail.def --pair-def $(BAD_INPUTS)/block.def
+	$(PYTHON) $(CHECK_CASES)/enable_from_scan_en.py $(TOP_LAYOUT) $(BAD_INPUTS)/enable_from_scan_en.def
+	! $(PYTHON) scripts/scan_chains.py --def $(BAD_INPUTS)/enable_from_scan_en.def --pair-def $(PAIR_LAYOUT)

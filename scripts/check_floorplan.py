@@ -367,7 +367,8 @@ def trace_chains(design, level):
         for instance, pin in connections:
             net_of[(instance, pin)] = net
             partition_exit = design.components.get(instance, ("",))[0] == "rdc_pair" and pin.startswith("scan_out")
-            if pin in OUTPUT_PINS or partition_exit or (instance == "PIN" and pin.startswith("scan_in")):
+            if pin in OUTPUT_PINS or partition_exit or (instance == "PIN" and (pin.startswith("scan_in") or
+                                                                               pin == "test_mode")):
                 driver_of[net] = (instance, pin)
 
     def source(net):
@@ -382,11 +383,14 @@ def trace_chains(design, level):
             driver = driver_of.get(net_of.get((driver[0], "A")))
         return driver, inversions
 
-    # The top's scan outputs may each pass an AND gate with test_mode, whose
-    # A input carries the chain.
-    def output_source(net):
+    # The top's scan outputs may each pass an AND gate whose A input carries
+    # the chain and whose B input must come from test_mode.
+    enables = {}
+
+    def output_source(net, chain):
         driver = driver_of.get(net)
         if driver and design.components.get(driver[0], ("",))[0].startswith(OUTPUT_GATES):
+            enables[chain] = source(net_of.get((driver[0], "B")))
             net = net_of.get((driver[0], "A"))
         return source(net)
 
@@ -395,7 +399,7 @@ def trace_chains(design, level):
         for instance, pin in connections:
             if instance == "PIN" and re.fullmatch(r"scan_out\[\d+\]", pin):
                 chain = int(re.search(r"\d+", pin).group())
-                driver, inversions = output_source(net)
+                driver, inversions = output_source(net, chain)
                 flops = []
                 seen = set()
                 while driver and driver[0] in design.components and driver[0] not in seen:
@@ -406,11 +410,14 @@ def trace_chains(design, level):
                     driver, flipped = source(net_of.get((driver[0], "SCD")))
                     inversions += flipped
                 chains[chain] = (list(reversed(flops)), driver, inversions)
-    return chains
+    return chains, enables
 
 
 def check_chains(design, level, report, pair_lengths):
-    chains = trace_chains(design, level)
+    chains, enables = trace_chains(design, level)
+    for chain, (enable, inversions) in sorted(enables.items()):
+        report.check(enable == ("PIN", "test_mode") and inversions % 2 == 0,
+                     f"chain {chain} output gate enabled by {enable} through {inversions} inverters")
     count = LEVELS[level]["chains"]
     report.check(sorted(chains) == list(range(count)), f"{len(chains)} of {count} scan outputs driven by a chain")
     flops = [name for name, component in design.components.items() if component[0] in SCAN_FLOPS]

@@ -77,7 +77,7 @@ def main():
         # check in shift mode that no functional mode repairs.
         driver_of, net_of = drivers(design)
         mixed = 0
-        for chain, (members, _, _) in sorted(check_floorplan.trace_chains(design, "annecy_rdc").items()):
+        for chain, (members, _, _) in sorted(check_floorplan.trace_chains(design, "annecy_rdc")[0].items()):
             found = {}
             for flop in members:
                 found.setdefault(domain(flop, design, driver_of, net_of), []).append(flop)
