@@ -1,6 +1,6 @@
-# Release 1.0's routed top with a gate between each scan output's driver and
-# its pin, so that outside the test modes every scan_out bit is a known 0 from
-# reset on.
+# Release 1.0's routed top with a gate and a port buffer between each scan
+# output's driver and its pin, so that outside the test modes every scan_out
+# bit is a known 0 from reset on.
 # Only the new cells are placed, and only the nets whose pins change are
 # routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -140,8 +140,10 @@ global_route -start_incremental
 
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 
 # GATES
+# A port must meet a buffer, so each gate drives its pin through a new one.
 set added {}
 set gates {}
 dict for {name driver} $drivers {
@@ -156,9 +158,15 @@ dict for {name driver} $drivers {
   $driver_output disconnect
   $driver_output connect $driven
   [$gate findITerm A] connect $driven
-  [$gate findITerm X] connect $port_net
+  set gated [odb::dbNet_create $block scan_out_gated_$bit]
+  [$gate findITerm X] connect $gated
+  set port_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buf_$bit]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm X] connect $port_net
   lappend gates [list $x $gate]
-  lappend added $gate
+  lappend added $gate $port_buffer
 }
 
 # ENABLE BUFFERS
@@ -189,11 +197,11 @@ for {set group 0} {$group < $groups} {incr group} {
 puts "ECO [llength $added] cells added"
 
 # ROOM
-# The rows are full of fill. Fill cells within 20 um and two rows of each
+# The rows are full of fill. Fill cells within 40 um and three rows of each
 # new cell are removed, the new cells are legalized with every other cell
 # locked, and the gaps are filled again.
-set window_x [expr {round(20.0 * $dbu)}]
-set window_y [expr {round(8.0 * $dbu)}]
+set window_x [expr {round(40.0 * $dbu)}]
+set window_y [expr {round(12.0 * $dbu)}]
 set fillers [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isFiller] ? $inst : [continue]}
 }]

@@ -383,16 +383,23 @@ def trace_chains(design, level):
             driver = driver_of.get(net_of.get((driver[0], "A")))
         return driver, inversions
 
-    # The top's scan outputs may each pass an AND gate whose A input carries
-    # the chain and whose B input must come from test_mode.
+    # The top's scan outputs may each pass an AND gate, ahead of their port
+    # buffers, whose A input carries the chain and whose B input must come
+    # from test_mode.
     enables = {}
 
     def output_source(net, chain):
+        inversions = 0
         driver = driver_of.get(net)
+        while driver and design.components.get(driver[0], ("",))[0].startswith(REPEATERS):
+            inversions += design.components[driver[0]][0].startswith("sg13g2_inv_")
+            net = net_of.get((driver[0], "A"))
+            driver = driver_of.get(net)
         if driver and design.components.get(driver[0], ("",))[0].startswith(OUTPUT_GATES):
             enables[chain] = source(net_of.get((driver[0], "B")))
             net = net_of.get((driver[0], "A"))
-        return source(net)
+        found, more = source(net)
+        return found, inversions + more
 
     chains = {}
     for net, connections in design.nets.items():

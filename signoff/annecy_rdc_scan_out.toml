@@ -130,22 +130,25 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the RTL has the ports with its outputs tied low, and outside test the ECO's gates hold scan_out low too"
 
 # ECO
-# Release 1.0's final top is the start. The ECO adds one AND gate between
-# each of the 20 scan output drivers and its pin, and three buffers that
-# take test_mode to them. No start cell moves, and the new cells change nothing
-# that is kept, so nothing is excepted.
+# Release 1.0's final top is the start. The ECO adds an AND gate and a port
+# buffer between each of the 20 scan output drivers and its pin, and three
+# buffers that take test_mode to the gates. No start cell moves, and the new
+# cells change nothing that is kept, so nothing is excepted.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on release 1.0's routed top: only the scan outputs' gates and their enable buffers are added"
+reason = "a functional ECO on release 1.0's routed top: only the scan outputs' gates, their port buffers and their enable buffers are added"
 
-# The plan: 23 new cells (20 gates and 3 enable buffers, since the kit's
-# fanout limit is 8), and 44 nets routed again (the 20 port nets, now driven
-# by the gates, the 20 nets from each driver to its gate, the 3 enable nets
-# and the test_mode net that the buffers tap).
+# The plan: 43 new cells (20 gates, 20 port buffers, since sign-off wants a
+# buffer at every port, and 3 enable buffers, since the kit's fanout limit
+# is 8). 64 nets are routed again: the 20 port nets, the 20 nets from each
+# driver to its gate, the 20 from each gate to its buffer, the 3 enable nets
+# and the test_mode net that the buffers tap. The router may also move
+# wires of neighbours to reach the new pins (4 in the trial build), so up to
+# 8 more are allowed.
 [[goal]]
 figure = "cells_added"
-max = 23
+max = 43
 
 [[goal]]
 figure = "cells_moved"
@@ -153,7 +156,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 72
 
 # POWER
 # Five feed points per rail on the north TopMetal2 buses, one below each tap,
