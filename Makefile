@@ -431,7 +431,7 @@ ci-flow:
 # final layouts. It runs outside CI. The sign-off
 # runs write their figures to runs/signoff.csv, and each step's time is
 # printed.
-SIGNOFF_STEPS := layouts pair-signoff top-signoff eco-signoff own-checks sim-checks ir-shift
+SIGNOFF_STEPS := layouts pair-signoff top-signoff eco-signoff own-checks test-windows sim-checks ir-shift
 
 .PHONY: signoff signoff-layouts signoff-pair-signoff signoff-top-signoff signoff-eco-signoff
 signoff:

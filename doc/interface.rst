@@ -731,7 +731,9 @@ beside each pin gives this, so that the block's test outputs are known and
 quiet in functional and BIST operation. A chain that ended on a flop with a
 reset would have been known only after a reset and would still toggle with
 functional data. In shift and capture each bit is its chain's last flop, one
-gate later.
+gate and one buffer later. After ``test_mode`` changes, the tester waits at
+least one shift period (20 ns) before the next clock edge and before it
+strobes ``scan_out``. The change reaches ``scan_out`` within 1.5 ns.
 
 A scan test holds ``test_mode`` at 1 through every shift and capture, and
 ``scan_en`` chooses between them. No check times a change of ``test_mode``,

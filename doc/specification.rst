@@ -2819,22 +2819,28 @@ beside the partitions' pins instead landed 160 um away, for want of rows
 there, and loaded their nets past 300 fF.
 
 The result is a flow variant of its own (``eco``), whose final stage and GDS
-are what sign-off reads.
+are what release 1.0's sign-off (``signoff/annecy_rdc.toml``) reads. From
+release 1.1 on, the scan output ECO below starts from that database, and its
+own configuration signs off the top that is handed off. ``make signoff``
+still runs both.
 
 Scan outputs outside test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Outside the test modes every ``scan_out`` bit is 0 from power-up on, and in
 shift and capture it carries its chain's tail. An AND gate
-(``scan_out_gate_c``, ``sg13g2_and2_1``) stands between each chain's last
-cell, a port buffer or a hold delay, and the pin, and takes ``test_mode``
-from one buffer among the gates (``scan_out_enable_buf``). The buffer taps
-the net of ``test_mode``'s tree that runs east along the south strip
-towards the partitions' ``test_mode`` pins, whose nearest pin lies 451 um
-west of the scan outputs' centre. Release 1.0 drove the
-pins straight from the chains, so the four chains that end on data flops
-without a reset (review case V2) left their bits unknown, and every bit
-toggled with functional data.
+(``scan_out_gate_c``, ``sg13g2_and2_1``) and a port buffer
+(``scan_out_buf_c``, ``sg13g2_buf_1``) stand between each chain's last cell,
+a port buffer or a hold delay of release 1.0, and the pin. The gates take
+``test_mode`` from three buffers (``scan_out_enable_buf_0`` to ``_2``,
+``sg13g2_buf_2``), each serving at most seven gates from west to east, since
+the kit's fanout limit of 8 holds on the constant ``test_mode`` tree too,
+where no timing check sees it. The buffers tap the net of ``test_mode``'s
+tree that runs east along the south strip towards the partitions'
+``test_mode`` pins, whose nearest pin lies 451 um west of the scan outputs'
+centre. Release 1.0 drove the pins straight from the chains, so the chains
+that end on data flops without a reset left their bits unknown after reset
+(review case V2), and every bit toggled with functional data.
 
 We did not end each chain on a flop with a reset instead. A reset is
 synchronous, so such a bit is known only after clock edges under reset,
@@ -2843,40 +2849,45 @@ expects its test outputs not to do. It would also restitch the top's
 tails, which are cut by clock domain for the stagger, and reroute their
 long nets through the column. The gate leaves every chain as it is.
 
+A change of ``test_mode`` reaches ``scan_out`` through the tap, an enable
+buffer, the gate and the port buffer in 1.50 ns at the slow corner (runs/21).
+``test_mode`` changes only while no clock runs, and the interface asks the
+tester to wait one shift period after it before a clock edge or a strobe.
+
 The change is a functional ECO on release 1.0's routed top (``make
 top-scan-out``, ``flow/eco_scan_out.tcl``), in a flow variant of its own
 (``scan_out``) that starts from the ``eco`` variant's final database. The
 RTL, constraints and flow scripts of release 1.0 are unchanged, so ``make``
 still rebuilds release 1.0's databases. The RTL already ties ``scan_out``
-low, which the ECO's netlist gives outside test as well, so no RTL or bench
-patch is needed. The ECO script:
+low, which the ECO's netlist gives outside test as well, so no RTL,
+constraint or bench patch is needed. The ECO script:
 
 - finds the 20 ``scan_out`` drivers and ``test_mode``'s tree by query,
-- adds the 21 cells, removes the fill within 20 um and two rows of each
+- adds the 43 cells, removes the fill within 40 um and three rows of each
   and legalizes only the new cells, with every other cell locked, then
   fails if any start cell moved,
 - removes the wires of every net whose pins changed (the 20 port nets and
-  the tapped net) and routes those and the 21 new nets,
+  the tapped net) and routes those and the 43 new nets,
 - repairs antennas with the margin of the first ECO, requires a clean
   route, and fills the gaps again.
 
-The first trial put the gates ahead of the drivers, on the chains' tails.
-The router then moved 94 neighbours of those long nets, and 136 nets were
-rerouted. With the gates after the drivers, and the buffer among them
-rather than at the tapped pin, where it moved one neighbour's wire, the
-router touches exactly the 42 nets of the plan. The gates stand within
-9 um of their drivers (Manhattan distance), except ``scan_out_gate_4`` and
-``scan_out_gate_9`` at 20 and 36 um, where the rows are full of logic.
+The gates and buffers stand within 13 um of their drivers (Manhattan
+distance), except those of chains 4 and 9, whose rows are full of logic
+(gates 28 and 81 um away, buffers 20 and 26 um). The router also moved
+the wires of four neighbours at the new pins, so 68 nets were rerouted
+against the 64 of the plan. runs/21 records the three forms that came
+before this one and why each was left.
 
 The ECO's own sign-off configuration (``signoff/annecy_rdc_scan_out.toml``)
 includes the same locked limits. Its ``[frozen]`` table starts from release
 1.0's final DEF and keeps ports, pins, pin order, outline, clock tree and
 the placement of every start cell. The new cells change nothing that is
 kept, so nothing is excepted. Its goals bound the change's size from the
-plan: at most 21 cells added, no cell moved, at most 42 nets rerouted.
-Equivalence there holds ``test_mode`` at 0 as well as ``scan_en``, and
-compares ``scan_out``. The partition keeps release 1.0's layout and
-sign-off.
+plan: at most 43 cells added, no cell moved, at most 72 nets rerouted (the
+64 planned and up to 8 neighbours). Sign-off's equivalence holds
+``test_mode`` at 0 as well as ``scan_en`` and compares ``scan_out``; the
+project's own proof also compares the top with ``test_mode`` free (see
+"Equivalence"). The partition keeps release 1.0's layout and sign-off.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -3372,22 +3383,23 @@ X check
 four-valued logic: both resets, then for 200 cycles no ``reg_ack``,
 ``m_axis_tvalid`` or ``scan_out`` bit may be X or Z, and register reads return
 known data. The design's assertions are left out of that run, because they
-see the unknown values before the first reset edge. On a copy of the RTL
-with the reset of ``reg_ack`` removed, the check failed when it was
-written. The RTL run no longer compiles in the simulator, which finds no
-clock for ``$past`` in three modules (review case V3), so neither run was
-repeated for release 1.0.
+see the unknown values before the first reset edge. The simulator also
+refuses a sampled value function (``$past``) in an assertion's disable
+condition without a clock of its own, even with assertions off, so the RTL
+run, like the netlist BIST run, reads a copy of the RTL without its
+assertions (``tools/strip_assertions.py``). The RTL run passes (285 checks),
+and on a copy with the reset of ``reg_ack`` removed it fails with
+``reg_ack`` X (review case V3).
 
 ``make netlist-xcheck`` runs the same bench on the top's last layout netlist,
-with the partition's final netlist in its four places and the kit's cell and
-SRAM models. On the layouts of commit 7628de0 it fails. ``reg_ack``,
-``m_axis_tvalid`` and the register reads are known, but ``scan_out`` bits 3,
-8, 13 and 15 stay X for the whole run, and bit 19 up to 310 ns (284 of 285
-checks failed). After stitching, these chains end on data flops without reset
-(``u_sram.rd_data``, ``u_deskew.head``, ``u_axis_out.skid``,
-``u_regfile.xfer_enable``), where the RTL ties ``scan_out`` low. The netlist
-with the input of the ``reg_ack`` output buffer left floating
-(``float_reg_ack.sed``) fails as well, with ``reg_ack`` X.
+which is the scan output ECO's, with the partition's final netlist in its
+four places and the kit's cell and SRAM models. It passes, with every
+``scan_out`` bit 0 from the first check on. On release 1.0's top netlist it
+fails, which ``make sim-bad-cases`` requires: ``scan_out`` bits 3, 8, 13 and
+15 stay X for the whole run and bit 19 up to 316.8 ns (284 of 285 checks
+failed), because those chains end on data flops without a reset (review
+case V2). The ECO's netlist with the input of the ``reg_ack`` output buffer
+left floating (``float_reg_ack.sed``) fails as well, with ``reg_ack`` X.
 
 Netlist simulations and equivalence
 -----------------------------------
@@ -3535,9 +3547,16 @@ Equivalence
 ~~~~~~~~~~~
 
 The reference is the level's RTL as word-level cells, with nothing
-optimized. The proof holds ``scan_en`` at 0 and takes the scan outputs off
-the reference and off a copy of the netlist, because the RTL ties them low.
-``test_mode`` stays free. Registers need not pair one to one, and the netlist
+optimized. The partition's proof holds ``scan_en`` at 0 and takes the scan
+outputs off the reference and off a copy of the netlist, because the RTL
+ties them low and the chains drive them. ``test_mode`` stays free. The top
+is proved twice. With ``test_mode`` held at 0 as well, its scan outputs are
+compared, since the RTL ties them low and the scan output ECO's gates hold
+them low outside test. With ``test_mode`` free and the scan outputs taken
+off, as in release 1.0, the test-mode logic (clock muxes, reset bypasses,
+the partitions' ``test_mode`` pins) is compared too. A copy of the ECO's
+netlist with one partition's ``test_mode`` pin tied low passes the first
+proof and fails the second. Release 1.0's top netlist fails the first. Registers need not pair one to one, and the netlist
 may power up in any state for which the RTL has a matching one. An unknown
 value in the reference, such as a case with no default, may take any value.
 The partition has one clock. The top lists its three clocks, so glitches on
