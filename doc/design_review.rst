@@ -764,18 +764,109 @@ raised the case below. It is kept here with the review's own rows.
        output skid register, a transfer enable of the register file), and
        the RTL ties ``scan_out`` low.
      - minor
-     - Open. ``reg_ack``, ``m_axis_tvalid`` and register reads are known.
-       Either the chains end on flops with a reset, or ``scan_out`` is
-       gated by ``test_mode``, or the interface states that ``scan_out`` is
-       undefined outside the test modes.
-     - ``make netlist-xcheck`` (fails, listed in the README)
+     - Fixed in release 1.1 by the scan output ECO: an AND gate with
+       ``test_mode`` and a port buffer at each ``scan_out`` pin, so every
+       bit is 0 outside test (specification, "Scan outputs outside test").
+     - ``make netlist-xcheck`` on the ECO's netlist passes (285 checks);
+       on release 1.0's netlist it fails, as a bad case in ``make
+       sim-bad-cases``
    * - V3
      - The four-state run on the RTL (``tools/xcheck.sh`` without
        ``--netlist``) no longer compiles in the simulator: it finds no
        clock for ``$past`` in ``rdc_axis_out``, ``rdc_deskew`` and
        ``rdc_sram_tp256x32``, whose assertions the run leaves out.
      - minor
-     - Open. The netlist BIST run avoids it with a copy of the RTL without
-       assertions; the X check needs the same.
-     - ``tools/xcheck.sh`` (fails)
+     - Fixed: the RTL run reads a copy of the RTL without its assertions,
+       as the netlist BIST run does (``tools/strip_assertions.py``).
+     - ``make xcheck-rtl`` in ``make sim-checks`` passes (285 checks); a
+       copy with the reset of ``reg_ack`` removed fails it (run by hand,
+       not in ``make sim-bad-cases``)
+
+Scan outputs outside test (release 1.1)
+---------------------------------------
+
+A fresh review of the changed plan (the scan output ECO, as first written
+with one enable buffer and the gates driving the pins) worked cases through
+the specification, the interface and the ECO's configuration. Its faults and
+what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - One enable buffer drove all 20 gates, against the kit's fanout
+       limit of 8. ``test_mode`` is constant in every mode, so no timing
+       check reports the fanout, capacitance or slew of its tree.
+     - major
+     - Three enable buffers of at most seven gates each. The goals were
+       set again from that plan before the next whole run.
+     - not checked by any run: the tree is constant in every timed mode.
+       The ECO script's grouping and the specification give the figures
+   * - E2
+     - Sign-off's equivalence holds ``test_mode`` at 0 to compare
+       ``scan_out``, so the test-mode logic goes unproved. A partition's
+       ``test_mode`` pin tied low would pass it, and the scan shift
+       simulation, which holds ``scan_en`` high too, would not see it
+       either.
+     - major
+     - ``make equivalence`` proves the top twice: with ``test_mode`` at 0
+       and ``scan_out`` compared, and with ``test_mode`` free and
+       ``scan_out`` left out, as in release 1.0.
+     - ``make equivalence``; bad case ``pair0_test_mode_low.sed`` passes
+       the first proof and fails the second (``make sim-bad-cases``)
+   * - E3
+     - The path from ``test_mode`` to ``scan_out`` is untimed, and the
+       interface gave no settling time, so a tester might strobe
+       ``scan_out`` before the gate opens.
+     - minor
+     - The interface asks for one shift period (20 ns) after a change of
+       ``test_mode`` before a clock edge or a strobe. The path takes
+       1.50 ns at the slow corner.
+     - the path's delay is measured once with the router's timer on the
+       ECO's database (runs/21); no check repeats it
+   * - E4
+     - Gates enabled by ``scan_en`` instead of ``test_mode`` would pass
+       equivalence, the scan shift simulation and the X check alike, and
+       ``scan_out`` would then be 0 in capture.
+     - minor
+     - The chain check requires each output gate's enable to come from
+       ``test_mode`` through buffers and an even number of inverters.
+     - ``make own-chains``; bad case with the first enable buffer on
+       ``scan_en`` (``make own-bad-cases``). No simulation reads
+       ``scan_out`` in capture
+   * - E5
+     - The X check's unknown bits and the flops named for them in the
+       specification did not fit release 1.0's tails by domain.
+     - minor
+     - The X check on release 1.0's final netlist was run again: bits 3,
+       8, 13 and 15 X for the whole run, bit 19 up to 316.8 ns. The
+       specification gives those figures without naming the flops.
+     - ``make sim-bad-cases`` (release 1.0's netlist fails)
+   * - E6
+     - Statements left over from release 1.0: which variant sign-off
+       reads, and the ECO configuration's comment that ``scan_out`` is
+       timed like the samples outside test.
+     - minor
+     - Both corrected. The flow constraints still time ``scan_out``
+       outside test, where it now has no path; they stay frozen.
+     - the ECO's whole sign-off (sdc and constrained pass)
+   * - E7
+     - The ECO's rule asks for test changes as patches in ``eco/``, yet a
+       hand-off case script changed in place.
+     - minor
+     - No patch is needed: the design's bench, RTL and constraints are
+       unchanged. The hand-off case script belongs to the project's own
+       checks, which now read the ECO's build folder.
+     - ``make handoff-bad-cases``
+   * - E8
+     - The first trials' figures cited no run.
+     - minor
+     - runs/21 records them.
+     - runs/21
 
