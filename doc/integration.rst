@@ -13,7 +13,10 @@ Unless a row names another source, figures come from the release 1.0 run
 into layouts equal byte for byte to those signed off in run 14
 (``runs/14_top_placement.rst``, built from commit 7628de0), and signed them
 off again with the same figures. Figures marked "own checks" come from the
-project's own checks of that run (``make own-checks``, ``make ir-shift``).
+project's own checks of that run (``make own-checks``, ``make ir-shift``). Release 1.1
+changed only the top's scan outputs, by an ECO on that layout (see "Scan
+and memory BIST"). The figures that it moved are listed under "Release
+1.1", from the release 1.1 run (``runs/22_release_1_1.rst``).
 
 Views
 -----
@@ -34,7 +37,8 @@ never starts a layout stage, so a missing database ends it with a message.
        ``[files]``)
    * - abstract
      - ``annecy_rdc.lef``
-     - written from the top's final database (the ECO variant)
+     - written from the top's final database (the scan output ECO's
+       variant)
    * - timing
      - ``annecy_rdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - one timer run a corner on the final database, with sign-off's
@@ -115,6 +119,9 @@ Notes on the timing views
 - The views are made from the functional mode. ``test_mode`` and
   ``scan_en`` are held at 0, so the views have no arcs for them. Test modes
   are timed with the block's own constraint files.
+- ``scan_out`` has no arcs either, since it is the constant 0 while
+  ``test_mode`` is 0. This is why release 1.1's views compare 888 port arcs
+  against release 1.0's 968.
 - Clock latency inside the block is part of every arc, measured from the
   clock pin with an ideal edge there. The clock pins also carry the tree's
   insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
@@ -433,10 +440,10 @@ the mean clock arrival at the block's registers. Every minimum is 0.
      - 3.0
      -
    * - ``scan_out``
-     - ``clk_sample`` and ``clk_reg`` (unused)
+     - none: 0 outside test
      - group 0
      -
-     - 3.0, test 5.0
+     - test 5.0
    * - ``scan_en``
      - held at 0
      - group 0, at a switch between shift and capture
@@ -489,7 +496,12 @@ drives the five scan clocks with the stagger above, at most 50 MHz. To
 capture, it lowers ``scan_en`` and gives all five clocks one waveform
 (rising at 0 and falling at 10 ns of the 20 ns period). ``scan_en`` changes
 only between the two, under the rule of the interface specification, and
-``test_mode`` changes only while no clock runs. ``make scan-shift`` shifts
+``test_mode`` changes only while no clock runs, and the tester waits one
+shift period (20 ns) after it changes before the next clock edge and before
+it strobes ``scan_out``. While ``test_mode`` is 0, every ``scan_out`` bit is
+0 from power-up on, whatever the resets and clocks do, so the chip may
+leave the pins unconnected or route them to a test multiplexer without
+gating them. ``make scan-shift`` shifts
 every chain of the final netlists with the functional ports at random (run
 14, all 20 chains intact).
 
