@@ -13,6 +13,20 @@ annecy_rdc,setup_slack_ns,0.240352
 annecy_rdc,synth_cells,15667
 annecy_rdc,timed_endpoints,34840
 annecy_rdc,wire_length_um,2.38342e+06
+annecy_rdc-scan_out,bench_throughput_msps,1200.1
+annecy_rdc-scan_out,cell_area_um2,394213
+annecy_rdc-scan_out,core_area_um2,6.71135e+06
+annecy_rdc-scan_out,die_area_um2,6.95795e+06
+annecy_rdc-scan_out,excepted_endpoints,3528
+annecy_rdc-scan_out,exceptions,17
+annecy_rdc-scan_out,hold_slack_ns,0.085596
+annecy_rdc-scan_out,max_delays_ns,6.666
+annecy_rdc-scan_out,period_ns,6.666
+annecy_rdc-scan_out,power_mw,287.013
+annecy_rdc-scan_out,setup_slack_ns,0.240366
+annecy_rdc-scan_out,synth_cells,15667
+annecy_rdc-scan_out,timed_endpoints,34800
+annecy_rdc-scan_out,wire_length_um,2.38517e+06
 rdc_pair,bench_throughput_msps,1200.1
 rdc_pair,cell_area_um2,765887
 rdc_pair,core_area_um2,1.23512e+06
