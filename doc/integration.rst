@@ -511,3 +511,43 @@ rate. ``BIST_STATUS`` shows busy for 264,210 cycles of ``clk_sample``
 (1.76 ms), then done and the fail flag. The stream stays flushed meanwhile,
 and every setting must be written again afterwards. The final netlists pass
 on all 24 SRAMs with the model's signatures (``make netlist-bist``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds an AND gate with ``test_mode`` and a port buffer at each
+``scan_out`` pin, and three buffers that take ``test_mode`` to the gates,
+as an ECO on release 1.0's routed top. Pins, outline, clock tree and the
+place of every other cell are unchanged, and the partition is release
+1.0's. The figures that moved, from the release 1.1 run
+(``runs/22_release_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - ``scan_out`` outside test
+     - the chain's tail, unknown after reset on four chains
+     - 0 from power-up
+   * - delay from ``test_mode`` to ``scan_out``
+     - none
+     - 1.50 ns (slow), untimed; wait 20 ns
+   * - port arcs in the Liberty views
+     - 968
+     - 888 (no ``scan_out`` arcs)
+   * - top cell area
+     - 393,859 um2
+     - 394,213 um2
+   * - power, functional workload
+     - 287.009 mW
+     - 287.013 mW
+   * - switch of ``scan_en``, flat, capture clocking, hold (slow)
+     - +0.598 ns
+     - +0.601 ns
+   * - shift window reference arrival, ``scan_clk0`` (slow)
+     - 4.038 ns
+     - 4.039 ns
+
+Every other figure in these notes is unchanged in release 1.1.

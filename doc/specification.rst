@@ -3472,12 +3472,13 @@ time step in it, whatever their depth in the clock tree, and no bit was lost.
      - 1,004
      - 5,020
    * - top with four partitions
-     - top after the clock tree, partitions final
+     - the scan output ECO's, partitions final
      - 20
-     - 1,180 to 1,181
-     - 23,615
+     - 1,158 to 1,187
+     - 23,618
 
-The top's tails hold 176 or 177 of its 3,535 flops at the clock tree stage.
+These are the netlists of release 1.1 (run 22). Each top chain leaves
+through its ``scan_out`` gate, which ``test_mode`` at 1 opens.
 
 BIST
 ~~~~

@@ -214,3 +214,25 @@ yet.
      - 12,957 tracks over the adjusted capacity, none over the raw
      - 0
      - layouts equal to run 14's byte for byte; both levels SIGNOFF PASS
+   * - `21 <21_scan_out_eco.rst>`_
+     - ``annecy_rdc``
+     - scan output ECO on release 1.0's routed top: five forms, the last
+       kept
+     - +0.240
+     - 0
+     - +0.086
+     - as release 1.0
+     - 0
+     - 43 cells added, none moved, 68 nets rerouted; cell area 394,213 um2
+   * - `22 <22_release_1_1.rst>`_
+     - both
+     - release 1.1: clean checkout to GDS with both ECOs, whole sign-off of
+       the partition, release 1.0's top and the ECO with record, own
+       checks, release run of the ECO
+     - partition +0.415, top +0.240
+     - 0
+     - partition +0.099, top +0.086
+     - as release 1.0
+     - 0
+     - final DEFs equal to release 1.0's byte for byte; all three runs
+       SIGNOFF PASS
