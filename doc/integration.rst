@@ -80,7 +80,7 @@ Checks of the views
 supply pin, a setup arc shifted by 50 ps, a missing arc, slow delays in the
 fast view, a truncated timer run, and a sign-off report of another layout.
 
-On the run-14 layouts we get:
+On the release 1.1 layouts (run 22) we get:
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +90,9 @@ On the run-14 layouts we get:
      - typical
      - fast
    * - port arcs compared
-     - 968
-     - 968
-     - 968
+     - 888
+     - 888
+     - 888
    * - largest difference, checks and earliest delays
      - 2.2 ps
      - 0.6 ps
@@ -105,13 +105,9 @@ On the run-14 layouts we get:
 The LEF matched its DEF in size (3332.64 x 2087.82 um) and in all 254 pins.
 The latest clock-to-output arcs sit 4 to 10 ps above the timer's arrival at
 the slow corner, for a reason we have not traced, so the check allows 12 ps
-on them and 5 ps elsewhere. The manifest was not written: the top's
-``final.gds`` in the signed-off build was written again at 06:56, after the
-sign-off run had judged it, by a rerun of the top's stages. Its DEF is
-unchanged, but a GDS records the time at which it was written, so its
-checksum no longer matches. The partition's views passed the same test. The
-top's sign-off must be run again on the current GDS, or the judged GDS
-restored, before the views are released.
+on them and 5 ps elsewhere. The manifest lists 26 files, from the whole
+sign-off runs of the partition and of the scan output ECO in run 22, whose
+handed-off files and sources it found unchanged. Every bad case failed.
 
 Notes on the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
