@@ -11,6 +11,12 @@ level=$1
 folder=$2
 results=$(readlink -f build/flow/$level/results/ihp-sg13g2/$level/base)
 
+# Release 1.2's top starts from the base placement in the variant modes,
+# which then holds the later stages.
+if [ "$level" = annecy_rdc ] && [ -f "$(dirname "$results")/modes/4_cts.odb" ]; then
+  results=$(dirname "$results")/modes
+fi
+
 stage=
 previous=
 for candidate in 3_place 4_cts 5_1_grt 5_route 6_final; do
@@ -27,16 +33,19 @@ if [ -z "$stage" ]; then
 fi
 
 # An ECO variant's final netlist counts where it is newer than the layout it
-# started from (base 6_final.odb, then eco, then scan_out on the top).
-eco=$(dirname "$results")/eco
-scan_out=$(dirname "$results")/scan_out
+# started from: on the top, eco then scan_out, or modes_eco then
+# modes_scan_out for release 1.2.
+prefix=
+[ "$(basename "$results")" = modes ] && prefix=modes_
+eco=$(dirname "$results")/${prefix}eco
+scan_out=$(dirname "$results")/${prefix}scan_out
 if [ "$stage" = 6_final ] && [ -f "$eco/6_final.v" ] && [ "$eco/6_final.v" -nt "$results/6_final.odb" ]; then
   if [ "$level" = annecy_rdc ] && [ -f "$scan_out/6_final.v" ] && [ "$scan_out/6_final.v" -nt "$eco/6_final.v" ]; then
-    echo "$level: netlist of the scan_out ECO" >&2
+    echo "$level: netlist of the ${prefix}scan_out ECO" >&2
     echo "$scan_out/6_final.v"
     exit 0
   fi
-  echo "$level: netlist of the ECO" >&2
+  echo "$level: netlist of the ${prefix}eco ECO" >&2
   echo "$eco/6_final.v"
   exit 0
 fi
