@@ -20,9 +20,11 @@ help:
 	@echo "pair-views: the partition's LEF and timing views from its latest stage"
 	@echo "pair-check top-check pair-early top-early pair-flow-check top-flow-check"
 	@echo "ci-flow: every level as far as it goes, then all the checks"
-	@echo "top-scan-out: the scan output ECO on the released top"
-	@echo "signoff: both levels to GDS with the ECOs, whole sign-off of each and of the scan output ECO,"
-	@echo "  own checks; handoff: the views, the top's from the scan output ECO"
+	@echo "top-scan-out: release 1.1's top (release 1.0's with the scan output gates)"
+	@echo "top-modes: release 1.2's top (hold repaired in the signed-off modes, with the gates);"
+	@echo "  top-modes-cts, -grt, -route, -final, -eco stop on the way"
+	@echo "signoff: every layout, whole sign-off of the partition and of release 1.2's top, own checks;"
+	@echo "  signoff-release-1.1: release 1.1's two sign-off runs; handoff: the views of release 1.2"
 	@echo "own-checks sim-checks ir-shift ir-maps test-windows pictures, and their *-bad-cases"
 	@echo "pictures: both final layouts coloured by unit, into doc/img"
 
@@ -300,32 +302,147 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.
 	$(call hand_off,annecy_rdc,$@,final.gds)
 
 # SCAN OUTPUT ECO
-# Release 1.0's final top with a gate on each scan output
-# (flow/eco_scan_out.tcl), as a flow variant of its own that starts from the
-# ECO variant's final database. Its results are handed off to a folder of
-# their own, so release 1.0's stay beside them.
-SCAN_OUT_RESULTS := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/scan_out
+# A final top with a gate on each scan output (flow/eco_scan_out.tcl), as a
+# flow variant of its own that starts from another variant's final
+# database. Its results are handed off to a folder of their own.
+# scan_out_stage VARIANT FROM_RESULTS BUILD_FOLDER
+define scan_out_stage
+$(TOP_VARIANTS)/$(1)/6_1_fill.odb: $(2)/6_final.gds \
+    $$(call stamp,annecy_rdc_$(1),flow/eco_scan_out.tcl)
+	mkdir -p $(TOP_VARIANTS)/$(1)
+	cp $(2)/6_final.odb $(TOP_VARIANTS)/$(1)/6_eco_start.odb
+	cp $(2)/6_1_fill.sdc $(TOP_VARIANTS)/$(1)/6_eco_start.sdc
+	$$(call stage,annecy_rdc,$(1),run FLOW_VARIANT=$(1) RUN_SCRIPT=$(FLOW_DIR)/eco_scan_out.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_scan_out)
+	test -f $$@
+
+$(TOP_VARIANTS)/$(1)/6_final.gds: $(TOP_VARIANTS)/$(1)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
+	$$(call stage,annecy_rdc,$(1)_gds,do-6_report do-gds FLOW_VARIANT=$(1))
+	LEVEL_LEFS='$(TECH_LEF) $(CELL_LEF) $(LEFS_annecy_rdc)' LAYOUT_DEF=$(TOP_VARIANTS)/$(1)/6_final.def \
+	  LAYOUT_PICTURE=$(FLOW_BUILD)/annecy_rdc/6_$(1).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_DIR)/layout_picture.tcl > $(FLOW_BUILD)/annecy_rdc/6_$(1)_picture.log 2>&1
+	$$(call hand_off,$(3),$(TOP_VARIANTS)/$(1)/6_final.def,final.def)
+	$$(call hand_off,$(3),$$@,final.gds)
+endef
+
+TOP_VARIANTS := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc
+
+# Release 1.1: release 1.0's final top with the gates.
+SCAN_OUT_RESULTS := $(TOP_VARIANTS)/scan_out
 SCAN_OUT_BUILD   := annecy_rdc_scan_out
 
 .PHONY: top-scan-out
 top-scan-out: $(SCAN_OUT_RESULTS)/6_final.gds
+$(eval $(call scan_out_stage,scan_out,$(ECO_RESULTS),$(SCAN_OUT_BUILD)))
 
-$(SCAN_OUT_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds \
-    $(call stamp,annecy_rdc_scan_out,flow/eco_scan_out.tcl)
-	mkdir -p $(SCAN_OUT_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(SCAN_OUT_RESULTS)/6_eco_start.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(SCAN_OUT_RESULTS)/6_eco_start.sdc
-	$(call stage,annecy_rdc,scan_out,run FLOW_VARIANT=scan_out RUN_SCRIPT=$(FLOW_DIR)/eco_scan_out.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_scan_out)
+# HOLD REPAIR IN THE SIGNED-OFF MODES
+# Release 1.2's top: a flow variant (modes) that starts from release 1.0's
+# placed top, keeps its floorplan, placement, clock root and settings, and
+# repairs hold in the four signed-off modes at both corners in place of the
+# flow's merged constraints: after the clock tree and after global routing,
+# each in a session of its own (flow/hold_pass.tcl) after the stage's setup
+# repair, and in a round of its own in the routed timing ECO
+# (flow/eco_hold_modes.tcl). Its own scan output stage follows. Each hold
+# pass adds the cells that it inserts to the variant's hold record, which the
+# hold share counts.
+#
+# Margins (ns), each the hold slack that a pass aims for (runs/23):
+# - after the clock tree, -0.1: only ends that miss by more than the
+#   placement estimate's known pessimism get cells here, since hold cells
+#   stay once inserted; the next passes judge every end again;
+# - after global routing, 0: the ECO judges the ends again on extracted
+#   wires, and cells put in there are routed like any other;
+# - in the ECO, on the layout's own extraction, HOLD_MARGIN_ECO;
+# - into the SRAMs, the flow's HOLD_SLACK_MARGIN of 0.1 at every pass.
+HOLD_MARGIN_CTS  := -0.1
+HOLD_MARGIN_GRT  := 0.0
+HOLD_MARGIN_ECO  := 0.02
+HOLD_SRAM_MARGIN := 0.1
+MODES_RESULTS     := $(TOP_VARIANTS)/modes
+MODES_ECO_RESULTS := $(TOP_VARIANTS)/modes_eco
+MODES_BUILD       := annecy_rdc_modes
+MODES_ROUTED      := $(BUILD)/annecy_rdc_modes_routed
+MODES_EXTRACTION  := $(FLOW_BUILD)/annecy_rdc/modes_extraction
+HOLD_SCRIPTS      := flow/hold_modes.tcl flow/hold_pass.tcl flow/hooks/setup_only.tcl \
+                     $(foreach mode,func bist shift capture,flow/constraints/annecy_rdc.$(mode).sdc) \
+                     flow/constraints/annecy_rdc.flow.sdc flow/constraints/annecy_rdc.test.sdc
+
+# hold_pass NAME PASS DB_IN SDC_IN DB_OUT PARASITICS MARGIN RECORD_IN
+# Each pass writes the record hold_record_PASS.txt beside its database.
+define hold_pass
+	$(call stage,annecy_rdc,$(1),run FLOW_VARIANT=modes RUN_SCRIPT=$(FLOW_DIR)/hold_pass.tcl \
+	  RUN_LOG_NAME_STEM=$(1) HOLD_PASS=$(2) HOLD_DB_IN=$(3) HOLD_SDC_IN=$(4) HOLD_DB_OUT=$(5) \
+	  HOLD_PARASITICS=$(6) HOLD_MARGIN=$(7) HOLD_SRAM_MARGIN=$(HOLD_SRAM_MARGIN) \
+	  HOLD_RECORD_IN=$(8) HOLD_RECORD=$(MODES_RESULTS)/hold_record_$(2).txt) || { rm -f $(MODES_RESULTS)/$(5); exit 1; }
+endef
+
+.PHONY: top-modes top-modes-cts top-modes-grt top-modes-route top-modes-final top-modes-eco
+top-modes: $(TOP_VARIANTS)/modes_scan_out/6_final.gds
+top-modes-cts: $(MODES_RESULTS)/4_cts.odb
+top-modes-grt: $(MODES_RESULTS)/5_1_grt.odb
+top-modes-route: $(MODES_RESULTS)/5_2_route.odb
+top-modes-final: $(MODES_RESULTS)/6_final.gds
+top-modes-eco: $(MODES_ECO_RESULTS)/6_final.gds
+
+$(MODES_RESULTS)/4_cts.odb: $(top_RESULTS)/3_place.odb $(FLOW_BUILD)/rdc_pair/clock_latency.stamp \
+    $(call stamp,annecy_rdc_modes_cts,$(call level_sdc,annecy_rdc) $(CTS_SCRIPTS) $(HOLD_SCRIPTS),$(CTS_TOOL_ARGS) $(HOLD_MARGIN_CTS) $(HOLD_SRAM_MARGIN))
+	mkdir -p $(MODES_RESULTS)
+	rm -f $(MODES_RESULTS)/*
+	cd $(top_RESULTS) && cp -p 1_* 2_* 3_* $(MODES_RESULTS)/
+	$(call stage,annecy_rdc,modes_cts,do-cts FLOW_VARIANT=modes PRE_CTS_TCL=$(FLOW_DIR)/hooks/setup_only.tcl)
+	mv $(MODES_RESULTS)/4_cts.odb $(MODES_RESULTS)/4_1_cts_setup.odb
+	$(call hold_pass,4_2_hold,cts,4_1_cts_setup.odb,4_cts.sdc,4_cts.odb,placement,$(HOLD_MARGIN_CTS),)
+
+$(MODES_RESULTS)/5_1_grt.odb: $(MODES_RESULTS)/4_cts.odb $(call stamp,annecy_rdc_modes_grt,,$(HOLD_MARGIN_GRT))
+	$(call stage,annecy_rdc,modes_grt,do-5_1_grt FLOW_VARIANT=modes PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/hooks/setup_only.tcl)
+	mv $(MODES_RESULTS)/5_1_grt.odb $(MODES_RESULTS)/5_1_1_grt_setup.odb
+	$(call hold_pass,5_1_2_hold,grt,5_1_1_grt_setup.odb,5_1_grt.sdc,5_1_grt.odb,global_routing,$(HOLD_MARGIN_GRT),$(MODES_RESULTS)/hold_record_cts.txt)
+
+$(MODES_RESULTS)/5_2_route.odb: $(MODES_RESULTS)/5_1_grt.odb
+	$(call stage,annecy_rdc,modes_route,do-5_2_route FLOW_VARIANT=modes)
+
+$(MODES_RESULTS)/6_final.odb: $(MODES_RESULTS)/5_2_route.odb
+	$(call stage,annecy_rdc,modes_final,do-5_3_fillcell do-5_route do-5_route.sdc do-finish FLOW_VARIANT=modes)
+
+$(MODES_RESULTS)/6_final.gds: $(MODES_RESULTS)/6_final.odb $(pair_RESULTS)/6_final.gds
+	$(call stage,annecy_rdc,modes_gds,do-gds FLOW_VARIANT=modes)
+	$(call hand_off,$(notdir $(MODES_ROUTED)),$(MODES_RESULTS)/6_final.def,final.def)
+	$(call hand_off,$(notdir $(MODES_ROUTED)),$@,final.gds)
+
+# The routed variant is repaired on sign-off's own extraction of it, as
+# release 1.0's top was, with hold in a round of its own.
+$(MODES_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(MODES_RESULTS)/6_final.gds
+	signoff run signoff/annecy_rdc_modes.toml --only parasitics -D build=$(MODES_ROUTED) -j $(NUM_CORES) \
+	  --out $(MODES_EXTRACTION) > $(FLOW_BUILD)/annecy_rdc/modes_extraction.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/annecy_rdc/modes_extraction.log; exit 1; }
+	test -f $@ && test -f $(MODES_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+
+$(MODES_ECO_RESULTS)/6_1_fill.odb: $(MODES_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+    $(call stamp,annecy_rdc_modes_eco,flow/eco.tcl flow/eco_hold_modes.tcl $(HOLD_SCRIPTS),$(HOLD_MARGIN_ECO))
+	mkdir -p $(MODES_ECO_RESULTS)
+	cp $(MODES_RESULTS)/6_final.odb $(MODES_ECO_RESULTS)/6_eco_start.odb
+	cp $(MODES_RESULTS)/6_final.sdc $(MODES_ECO_RESULTS)/6_eco_start.sdc
+	$(call stage,annecy_rdc,modes_eco,run FLOW_VARIANT=modes_eco RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(MODES_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_HOLD_TCL=$(FLOW_DIR)/eco_hold_modes.tcl ECO_HOLD_MARGIN=$(HOLD_MARGIN_ECO) \
+	  HOLD_SRAM_MARGIN=$(HOLD_SRAM_MARGIN) HOLD_RECORD_IN=$(MODES_RESULTS)/hold_record_grt.txt \
+	  HOLD_RECORD=$(MODES_ECO_RESULTS)/hold_record_eco.txt)
 	test -f $@
 
-$(SCAN_OUT_RESULTS)/6_final.gds: $(SCAN_OUT_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
-	$(call stage,annecy_rdc,scan_out_gds,do-6_report do-gds FLOW_VARIANT=scan_out)
-	LEVEL_LEFS='$(TECH_LEF) $(CELL_LEF) $(LEFS_annecy_rdc)' LAYOUT_DEF=$(SCAN_OUT_RESULTS)/6_final.def \
-	  LAYOUT_PICTURE=$(FLOW_BUILD)/annecy_rdc/6_scan_out.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit $(FLOW_DIR)/layout_picture.tcl > $(FLOW_BUILD)/annecy_rdc/6_scan_out_picture.log 2>&1
-	$(call hand_off,$(SCAN_OUT_BUILD),$(SCAN_OUT_RESULTS)/6_final.def,final.def)
-	$(call hand_off,$(SCAN_OUT_BUILD),$@,final.gds)
+$(MODES_ECO_RESULTS)/6_final.gds: $(MODES_ECO_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
+	$(call stage,annecy_rdc,modes_eco_gds,do-6_report do-gds FLOW_VARIANT=modes_eco)
+
+$(eval $(call scan_out_stage,modes_scan_out,$(MODES_ECO_RESULTS),$(MODES_BUILD)))
+
+# THE RELEASE'S TOP
+# Release 1.2's top is the modes variant with its scan output stage. Its hold
+# record is the ECO's, since the scan output stage inserts no hold cell.
+# Release 1.1's top (scan_out) and release 1.0's (eco) stay buildable.
+RELEASE_TOP_RESULTS     := $(TOP_VARIANTS)/modes_scan_out
+RELEASE_TOP_BUILD       := $(MODES_BUILD)
+RELEASE_TOP_CONFIG      := signoff/annecy_rdc_modes.toml
+RELEASE_TOP_SIGNOFF     := $(BUILD)/signoff/annecy_rdc-modes
+RELEASE_TOP_HOLD_RECORD := $(MODES_ECO_RESULTS)/hold_record_eco.txt
 
 # CHECKS
 .PHONY: pair-check top-check pair-early top-early pair-flow-check top-flow-check
@@ -405,9 +522,11 @@ top-flow-check:
 # CI
 # The flow at full size, each level as far as it is known to go, then every
 # check on what it reached. A stage that fails ends the level's run, and the
-# checks still run on the stages before it.
+# checks still run on the stages before it. The top runs to its placement,
+# from which release 1.2's variant starts, and that variant to detailed
+# routing.
 CI_STAGE_rdc_pair   := gds
-CI_STAGE_annecy_rdc := scan-out
+CI_STAGE_annecy_rdc := modes-route
 
 .PHONY: ci-flow
 ci-flow:
@@ -415,6 +534,7 @@ ci-flow:
 	step() { echo "=== $$1 ($$(( $$(date +%s) - start )) s)"; shift; "$$@" || { echo "--- failed"; failed=1; }; }; \
 	step "partition to $(CI_STAGE_rdc_pair)" $(MAKE) -s --no-print-directory pair-$(CI_STAGE_rdc_pair); \
 	step "partition views" $(MAKE) -s --no-print-directory pair-views; \
+	step "top to placement" $(MAKE) -s --no-print-directory top-place; \
 	step "top to $(CI_STAGE_annecy_rdc)" $(MAKE) -s --no-print-directory top-$(CI_STAGE_annecy_rdc); \
 	step "partition constraints" $(MAKE) -s --no-print-directory pair-early; \
 	step "top constraints" $(MAKE) -s --no-print-directory top-early; \
@@ -426,14 +546,17 @@ ci-flow:
 	exit $$failed
 
 # SIGN-OFF
-# Every level from its RTL to GDS, ECOs included, a whole sign-off run of
-# each level and of the scan output ECO, then the project's own checks on the
-# final layouts. It runs outside CI. The sign-off
-# runs write their figures to runs/signoff.csv, and each step's time is
-# printed.
-SIGNOFF_STEPS := layouts pair-signoff top-signoff eco-signoff own-checks test-windows sim-checks ir-shift
+# Every level from its RTL to GDS, ECOs included, then a whole sign-off run
+# of the partition and of the release's top, then the project's own checks
+# on the final layouts. It runs outside CI. The sign-off runs write their
+# figures to runs/signoff.csv, and each step's time is printed. The layouts
+# step also rebuilds release 1.0's and release 1.1's tops and prints the
+# MD5 sums of every final DEF. Release 1.1's sign-off runs (release 1.0's
+# top, then its scan output ECO) are the target signoff-release-1.1.
+SIGNOFF_STEPS := layouts pair-signoff modes-signoff own-checks test-windows sim-checks ir-shift
 
-.PHONY: signoff signoff-layouts signoff-pair-signoff signoff-top-signoff signoff-eco-signoff
+.PHONY: signoff signoff-layouts signoff-pair-signoff signoff-modes-signoff signoff-top-signoff signoff-eco-signoff \
+  signoff-release-1.1
 signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -445,16 +568,24 @@ signoff:
 	exit $$failed
 
 signoff-layouts:
-	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco top-scan-out
+	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco top-scan-out top-modes
+	cd $(BUILD) && md5sum rdc_pair/final.def annecy_rdc/final.def $(SCAN_OUT_BUILD)/final.def $(MODES_BUILD)/final.def
 
 signoff-pair-signoff:
 	signoff run signoff/rdc_pair.toml --record -j $(NUM_CORES)
+
+signoff-modes-signoff:
+	signoff run $(RELEASE_TOP_CONFIG) --record -j $(NUM_CORES)
 
 signoff-top-signoff:
 	signoff run signoff/annecy_rdc.toml --record -j $(NUM_CORES)
 
 signoff-eco-signoff:
 	signoff run signoff/annecy_rdc_scan_out.toml --record -j $(NUM_CORES)
+
+signoff-release-1.1:
+	$(MAKE) --no-print-directory signoff-top-signoff
+	$(MAKE) --no-print-directory signoff-eco-signoff
 
 # PICTURES
 # Each level's final layout with its cells coloured by unit, for the README.
@@ -466,7 +597,7 @@ PICTURE_WIDTH_rdc_pair   := 1000
 PICTURE_WIDTH_annecy_rdc := 800
 PICTURE_LEFS_rdc_pair    := $(CELL_LEF) $(LEFS_rdc_pair)
 PICTURE_DEF_rdc_pair     := $(PICTURE_BUILD)/rdc_pair/final.def
-PICTURE_DEF_annecy_rdc   := $(PICTURE_BUILD)/$(SCAN_OUT_BUILD)/final.def
+PICTURE_DEF_annecy_rdc   := $(PICTURE_BUILD)/$(RELEASE_TOP_BUILD)/final.def
 PICTURE_LEFS_annecy_rdc  := $(CELL_LEF) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) \
                             $(PICTURE_BUILD)/flow/rdc_pair/abstract/rdc_pair.lef
 
@@ -480,6 +611,6 @@ pictures:
 -include mk/handoff.mk
 -include mk/checks.mk
 
-# The top's final layout is the scan output ECO's.
-IR_SHIFT_RESULTS_annecy_rdc = $(SCAN_OUT_RESULTS)
+# The top's final layout is the release's.
+IR_SHIFT_RESULTS_annecy_rdc = $(RELEASE_TOP_RESULTS)
 -include mk/ir_shift.mk

@@ -30,6 +30,17 @@ proc net_pins {net} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 
+# REPAIR OF A ROUND
+# The flow's constraints, for setup and hold. A flow variant whose hold is
+# repaired in a round of its own (ECO_HOLD_TCL) repairs setup alone here.
+proc eco_repair {round} {
+  repair_design -cap_margin 20 -slew_margin 10
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
+  if {![info exists ::env(ECO_HOLD_TCL)]} {
+    repair_timing -hold -hold_margin 0.05
+  }
+}
+
 # ROUND
 # Cells keep their places unless the repair adds or resizes them, and only
 # the nets whose pins change or move are routed again. Returns the count of
@@ -52,9 +63,7 @@ proc eco_round {round} {
   # New wires are estimated, and read about a sixth heavier once extracted.
   remove_fillers
   global_route -start_incremental
-  repair_design -cap_margin 20 -slew_margin 10
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin 0.05
+  eco_repair $round
 
   # PLACEMENT
   # Unchanged cells are locked while the new and resized ones are legalized.
@@ -147,6 +156,9 @@ eco_round 1
 eco_extract
 eco_report "after round 1, extracted with nominal wires"
 eco_round 2
+if {[info exists ::env(ECO_HOLD_TCL)]} {
+  source $::env(ECO_HOLD_TCL)
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FINISH

@@ -7,14 +7,14 @@ HANDOFF_THREADS  ?= 1
 HANDOFF_SDC_MODES := func shift capture bist
 HANDOFF_CORNERS   := slow typ fast
 
-# The top's views come from the scan output ECO, whose configuration and
+# The top's views come from the release's top, whose configuration and
 # hand-off folder carry its own name.
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/annecy_rdc-scan_out
+HANDOFF_TOP_SIGNOFF  ?= $(RELEASE_TOP_SIGNOFF)
 HANDOFF_PAIR_SIGNOFF ?= $(BUILD)/signoff/rdc_pair
-HANDOFF_TOP_ODB      := $(SCAN_OUT_RESULTS)/6_final.odb
-HANDOFF_TOP_DEF      := $(SCAN_OUT_RESULTS)/6_final.def
+HANDOFF_TOP_ODB      := $(RELEASE_TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_DEF      := $(RELEASE_TOP_RESULTS)/6_final.def
 HANDOFF_PAIR_ODB     := $(call results_dir,rdc_pair)/6_final.odb
-HANDOFF_CONFIG_annecy_rdc := signoff/annecy_rdc_scan_out.toml
+HANDOFF_CONFIG_annecy_rdc := $(RELEASE_TOP_CONFIG)
 HANDOFF_CONFIG_rdc_pair   := signoff/rdc_pair.toml
 
 # The partition's views as the top and its sign-off read them
@@ -83,7 +83,7 @@ HANDOFF_INPUTS := $(HANDOFF_TOP_ODB) $(HANDOFF_PAIR_ODB) $(HANDOFF_TOP_DEF) $(ca
 handoff: handoff-views
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
 	$(PYTHON) scripts/handoff.py manifest --views $(HANDOFF) --out $(HANDOFF)/manifest.txt \
-	  --level annecy_rdc=$(HANDOFF_TOP_SIGNOFF)/report.json:$(HANDOFF_TOP_DEF):$(SCAN_OUT_BUILD) \
+	  --level annecy_rdc=$(HANDOFF_TOP_SIGNOFF)/report.json:$(HANDOFF_TOP_DEF):$(RELEASE_TOP_BUILD) \
 	  --level rdc_pair=$(HANDOFF_PAIR_SIGNOFF)/report.json:$(call results_dir,rdc_pair)/6_final.def
 
 handoff-views:
@@ -158,7 +158,7 @@ handoff-bad-cases:
 	  fi; \
 	done; \
 	if $(PYTHON) scripts/handoff.py manifest --views $(HANDOFF) --out $(HANDOFF_BAD)/manifest.txt \
-	    --level annecy_rdc=$(HANDOFF_BAD)/report.json:$(HANDOFF_TOP_DEF):$(SCAN_OUT_BUILD) \
+	    --level annecy_rdc=$(HANDOFF_BAD)/report.json:$(HANDOFF_TOP_DEF):$(RELEASE_TOP_BUILD) \
 	    --level rdc_pair=$(HANDOFF_PAIR_SIGNOFF)/report.json:$(call results_dir,rdc_pair)/6_final.def > $(HANDOFF_BAD)/manifest.log 2>&1; then \
 	  echo "bad case manifest passed"; failed=1; \
 	else \

@@ -1,0 +1,155 @@
+include = "signoff/annecy_rdc.limits.toml"
+name = "annecy_rdc-modes"
+design = "design.json"
+patience = 4
+
+# The five shift clocks come from one tester with fixed edges.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3", "scan_clk4"]]
+
+[vars]
+build = "build/annecy_rdc_modes"
+release = "build/annecy_rdc"
+previous = "build/annecy_rdc_scan_out"
+pair = "build/rdc_pair"
+
+[files]
+synth = "$release/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/annecy_rdc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/annecy_rdc.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/annecy_rdc.capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/annecy_rdc.bist.sdc"]
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# In test modes the tester drives and strobes the functional ports with their
+# functional budgets, against the scan clock of the group that takes them, the
+# scan inputs in shift against the group before the one that takes them, and
+# the other test pins at a quarter of the shift period. Outside test modes
+# scan_in is timed like the samples, though nothing uses it, and scan_out,
+# which the gates hold at 0 there, keeps the same budget and has no path.
+[[timing.port]]
+name = ["sample_rst_n", "reg_rst_n", "scan_out*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+load_ff = 20
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "rdc_pair"
+lef = "$pair/rdc_pair.lef"
+gds = "$pair/final.gds"
+lib = { slow = "$pair/rdc_pair_slow.lib", typical = "$pair/rdc_pair_typ.lib", fast = "$pair/rdc_pair_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["sample_rst_n"]
+to = ["u_pair*.rst_n"]
+modes = ["func", "bist"]
+reason = "each partition takes the raw sample reset and releases it through its own two-flop synchronizer, which the partition's sign-off holds to the reset scheme"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "raw resets, each released by a two-flop synchronizer in its own domain; in test modes the synchronizers are bypassed and the resets are timed as tester inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_xfer.req", "u_regfile.u_mem.req", "u_cfg_cdc.u_xfer.ack", "u_mem_bridge.u_mem.ack", "u_cfg_cdc.alive"]
+reason = "request and acknowledge of the configuration and memory handshakes, and the sample domain's out-of-reset flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.xfer_*", "u_regfile.mem_we", "u_regfile.mem_addr", "u_regfile.mem_wdata"]
+reason = "configuration and memory commands held in the register domain from the request until the acknowledge, taken in the sample domain once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.xfer_rdata", "u_mem_bridge.mem_rdata", "u_mem_bridge.mem_err"]
+reason = "status and read data held in the sample domain from the acknowledge until the request falls, taken in the register domain once the synchronized acknowledge arrives"
+
+# SCAN
+# Outside test the gates on the scan outputs hold them at 0, as the RTL
+# does, so the outputs are compared with test_mode held low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement; the RTL has the ports with its outputs tied low, and outside test the scan output stage's gates hold scan_out low too"
+
+# RELEASE 1.2
+# The top of release 1.2 comes from release 1.0's placed top, with hold
+# repaired in these four modes in place of the flow's merged constraints,
+# and the scan output gates of release 1.1. It must drop into the chip in
+# place of release 1.1's top: same ports, pins, pin order and outline.
+[frozen]
+start = "$previous/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2's top replaces release 1.1's in the chip; its cells, clock tree and wires are laid anew from release 1.0's placement"
+
+# Hold repair by mode must not cost cell area: at most release 1.1's
+# 394,213 um2 (runs/22).
+[[goal]]
+figure = "cell_area_um2"
+max = 394213
+
+# POWER
+# Five feed points per rail on the north TopMetal2 buses, one below each tap,
+# for the die of 3332.64 x 2087.82 um that the floorplan gives. The buses'
+# centres lie 18 um (VDD) and 36 um (VSS) below the north edge.
+[power]
+sources.VDD = [["TopMetal2", 332.40, 2069.82], ["TopMetal2", 937.20, 2069.82], ["TopMetal2", 1642.80, 2069.82], ["TopMetal2", 2348.40, 2069.82], ["TopMetal2", 2953.20, 2069.82]]
+sources.VSS = [["TopMetal2", 382.80, 2051.82], ["TopMetal2", 987.60, 2051.82], ["TopMetal2", 1693.20, 2051.82], ["TopMetal2", 2398.80, 2051.82], ["TopMetal2", 3003.60, 2051.82]]
