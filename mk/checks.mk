@@ -6,9 +6,9 @@ CHECKS_THREADS ?= 2
 
 # Whole sign-off runs of each level, whose layout netlist and extracted
 # parasitics the flat checks read.
-# The top's is the scan output ECO's.
+# The top's is the release's.
 PAIR_SIGNOFF ?= $(BUILD)/signoff/rdc_pair
-TOP_SIGNOFF  ?= $(BUILD)/signoff/annecy_rdc-scan_out
+TOP_SIGNOFF  ?= $(RELEASE_TOP_SIGNOFF)
 SLOW_SPEF    := parasitics/slow_1p08V_125C.spef
 FAST_SPEF    := parasitics/fast_1p32V_m40C.spef
 PAIR_NETLIST := $(PAIR_SIGNOFF)/layout/final.v
@@ -88,12 +88,16 @@ test-windows: own-flat
 	$(PYTHON) scripts/test_windows.py --out $(FLAT) --target doc/test_windows.inc
 
 # HOLD BUFFERS
+# The top's hold passes record every cell that they insert, whatever its
+# name, and each recorded cell must stand in the netlist. The partition's
+# flow repairs hold with the stock steps, which name their cells hold<N>.
 own-hold-share: top-estimate
-	$(PYTHON) scripts/hold_share.py --level annecy_rdc=$(TOP_NETLIST) rdc_pair=$(PAIR_NETLIST) --copies rdc_pair=4
+	$(PYTHON) scripts/hold_share.py --level annecy_rdc=$(TOP_NETLIST) rdc_pair=$(PAIR_NETLIST) --copies rdc_pair=4 \
+	  $(if $(RELEASE_TOP_HOLD_RECORD),--record annecy_rdc=$(RELEASE_TOP_HOLD_RECORD))
 
 # SCAN TAILS
 # Each level's routed layout, or its placed one until it is routed.
-TOP_LAYOUT  = $(firstword $(wildcard $(BUILD)/$(SCAN_OUT_BUILD)/final.def $(BUILD)/annecy_rdc/final.def) \
+TOP_LAYOUT  = $(firstword $(wildcard $(BUILD)/$(RELEASE_TOP_BUILD)/final.def $(BUILD)/annecy_rdc/final.def) \
   $(BUILD)/annecy_rdc/placed.def)
 PAIR_LAYOUT = $(firstword $(wildcard $(BUILD)/rdc_pair/final.def) $(BUILD)/rdc_pair/placed.def)
 
@@ -140,6 +144,12 @@ own-bad-cases:
 	! $(PYTHON) scripts/flat_checks.py timing --out $(CHECKS_BUILD)/flat_bad_switch_shift --modes switch_shift --corners slow
 	! $(PYTHON) scripts/hold_share.py --level annecy_rdc=$(BAD_INPUTS)/top.v rdc_pair=$(BAD_INPUTS)/block.v \
 	  --copies rdc_pair=4
+	$(PYTHON) $(CHECK_CASES)/hold_record_cases.py --netlist $(TOP_NETLIST) --record $(RELEASE_TOP_HOLD_RECORD) \
+	  --out $(BAD_INPUTS)/hold_record
+	! $(PYTHON) scripts/hold_share.py --level annecy_rdc=$(BAD_INPUTS)/hold_record/renamed.v rdc_pair=$(PAIR_NETLIST) \
+	  --copies rdc_pair=4 --record annecy_rdc=$(RELEASE_TOP_HOLD_RECORD)
+	! $(PYTHON) scripts/hold_share.py --level annecy_rdc=$(TOP_NETLIST) rdc_pair=$(PAIR_NETLIST) \
+	  --copies rdc_pair=4 --record annecy_rdc=$(BAD_INPUTS)/hold_record/added.txt
 	! $(PYTHON) scripts/scan_chains.py --def $(BAD_INPUTS)/mixed_tail.def --pair-def $(BAD_INPUTS)/block.def
 	$(PYTHON) $(CHECK_CASES)/enable_from_scan_en.py $(TOP_LAYOUT) $(BAD_INPUTS)/enable_from_scan_en.def
 	! $(PYTHON) scripts/scan_chains.py --def $(BAD_INPUTS)/enable_from_scan_en.def --pair-def $(PAIR_LAYOUT)
