@@ -2889,6 +2889,83 @@ plan: at most 43 cells added, no cell moved, at most 72 nets rerouted (the
 project's own proof also compares the top with ``test_mode`` free (see
 "Equivalence"). The partition keeps release 1.0's layout and sign-off.
 
+Hold repair in the signed-off modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's top holds 810 hold cells, 2.44% of its cell area, against the
+limit of 2% ("Shift hold" in the requirements). runs/17 traced 682 of them
+to the handshake crossings between ``clk_reg`` and ``clk_sample``. The
+flow's merged constraints keep their hold checked on the two functional
+clocks, each from its own port, with no common clock path, as a stand-in for
+capture. The signed-off modes check those paths only in capture and shift,
+where both trees carry ``scan_clk[0]`` and share its input buffer, and there
+they need far less.
+
+Release 1.2's top is a flow variant of its own (``modes``, ``make
+top-modes``) that repairs hold in the four signed-off modes in place of the
+merged constraints:
+
+- It starts from release 1.0's placed top (``3_place.odb``) and keeps its
+  floorplan, placement, clock root, settings and scripts. The partition does
+  not change.
+- The clock tree stage and the global routing stage run as in the flow, but
+  their timing repair takes ``-setup`` alone, on the flow's constraints
+  (``flow/hooks/setup_only.tcl``). Placement and setup repair keep the
+  flow's constraints throughout.
+- After each of these stages a session of its own (``flow/hold_pass.tcl``)
+  reads the stage's database, times it in ``func``, ``bist``, ``shift`` and
+  ``capture`` at the slow and the fast corner at once, one timing scene per
+  mode and corner (the router's ``set_mode``, ``define_scene`` and ``read_sdc
+  -mode``), and repairs hold over all eight scenes in one call. Each mode's
+  scenes exist before its constraints are read, so that its port budgets
+  count from the mean clock arrival in its own scenes. The flow's merged
+  constraints are dropped from that session. New cells are legalized with
+  every other cell locked; after global routing the touched nets are routed
+  again incrementally.
+- The routed timing ECO (``flow/eco.tcl``) runs its two rounds on sign-off's
+  extraction and its own with setup repair alone on the flow's constraints,
+  and then a third round (``flow/eco_hold_modes.tcl``) repairs hold alone in
+  the four modes' scenes on its own extraction, reroutes the touched nets
+  and repairs antennas as the other rounds do.
+- The scan output stage of release 1.1 (``flow/eco_scan_out.tcl``) follows
+  unchanged, on the new ECO's final database, so ``scan_out`` is 0 outside
+  test from reset on.
+
+Margins, as slack aimed above zero at each pass:
+
+- after the clock tree, 0 ns: the placement estimate reads the hold of the
+  endpoints that need cells pessimistically (runs/17), and the next pass
+  judges every endpoint again;
+- after global routing, 0.03 ns: on release 1.0's top, sign-off's extraction
+  read hold below the global-route estimate at the same endpoints by a median
+  of 0.004 ns and by 0.031 ns or less at 99% of the fast-corner endpoints
+  within 0.25 ns of zero (runs/23);
+- in the ECO, on the layout's own extraction: see runs/23;
+- into the SRAMs, the flow's 0.1 ns at every pass, kept as a hold uncertainty
+  on the SRAMs' clock pins that raises the pass's margin there to 0.1 ns.
+
+Each pass writes every cell that it inserts, whatever its name, to the
+variant's hold record (pass, instance, master), and drops and reports cells
+that later steps removed. The hold share counts the union of the record,
+the ``hold<N>`` names and the delay cells, and fails if a recorded cell is
+not in the netlist. After each pass the worst setup slack of every scene is
+reported, and the pass fails if a scene that met setup before no longer
+does.
+
+runs/17's shared padding (the register file's test clock taken from the end
+of group 0's padding) is carried only if the hold need per mode and corner
+at the clock tree stage shows that it pays; runs/23 gives the decision.
+
+The new top has its own sign-off configuration
+(``signoff/annecy_rdc_modes.toml``) with the same locked limits and all four
+modes. Its ``[frozen]`` table starts from release 1.1's final DEF and keeps
+ports, pins, pin order and outline, so that the new top drops into the chip
+in place of release 1.1's; a goal bounds its cell area at release 1.1's
+394,213 um2. Sign-off's hold must be at or above 0 in every mode at both
+corners, and so must flat hold across both levels, including the scan steps
+from each partition's ``scan_out`` to the top's tail flops. Setup at the
+slow corner should stay at or above release 1.1's +0.240 ns in every mode.
+
 Floorplan check
 ~~~~~~~~~~~~~~~
 
@@ -3010,7 +3087,13 @@ Hold cells and scan tails
 
 Hold repair names each buffer it inserts ``hold<N>``. Any delay cell
 (``sg13g2_dlygate*``) under another name counts as a hold cell as well.
-Standard-cell area leaves out fill and decap, as utilization does.
+From release 1.2 on, the top's hold passes record every cell that they
+insert, whatever its name (see "Hold repair in the signed-off modes"). The
+count at the top is the union of the record, the ``hold<N>`` names and the
+delay cells, with each cell's area taken from the netlist, and the check
+fails if a recorded cell is not in the netlist. The partition's flow
+repairs hold with the stock steps and is counted by name and cell as
+before. Standard-cell area leaves out fill and decap, as utilization does.
 
 The limit of 2% is read at each level, over that level's own standard-cell
 area, because each level is laid out, signed off and handed on by itself. The

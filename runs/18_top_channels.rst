@@ -200,12 +200,12 @@ overflow. The timing also suffered: the worst path in the trial is
 port's crossings of the south row, and the tree to the top's own registers
 grew by 0.59 ns. The trial is not a fix on its own.
 
-Proposal
---------
+Decision and next steps
+-----------------------
 
-We propose that the lead keep the floorplan and the adjustment as they are
-for now, since run 14 routes clean and signs off. The next floorplan work
-should cut the row's demand before it widens the channels:
+The floorplan and the adjustment stay as they are, since run 14 routes
+clean and signs off. The next floorplan change cuts the row's demand before
+it widens the channels:
 
 - The register port and scan outputs (106 nets, 11% of the south row)
   should enter at the south end of the gap and channel A, with the register
@@ -221,13 +221,13 @@ should cut the row's demand before it widens the channels:
   cap still allows, without taking the west strip.
 
 A lower adjustment on Metal4 and TopMetal1 would make the figure smaller
-but not the wires, so it is not proposed.
+but not the wires, so it is not among the next steps.
 
 Not run
 -------
 
 - Detailed routing, extraction and sign-off of the trial layout.
-- The first two proposals above, which change the pin and placement
+- The first two steps above, which change the pin and placement
   scripts. Their effect is estimated only from the demand table.
 - Any change of the RTL. Serializing the deskew read data beside each SRAM
   would cut its crossings, but this run did not try it.
