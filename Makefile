@@ -341,10 +341,10 @@ $(eval $(call scan_out_stage,scan_out,$(ECO_RESULTS),$(SCAN_OUT_BUILD)))
 # repairs hold in the four signed-off modes at both corners in place of the
 # flow's merged constraints: after the clock tree and after global routing,
 # each in a session of its own (flow/hold_pass.tcl) after the stage's setup
-# repair, and in a round of its own in the routed timing ECO
-# (flow/eco_hold_modes.tcl). Its own scan output stage follows. Each hold
-# pass adds the cells that it inserts to the variant's hold record, which the
-# hold share counts.
+# repair, and in a round of its own after the routed timing ECO
+# (flow/eco_hold_modes.tcl) on sign-off's extraction. Its own scan output
+# stage follows. Each hold pass adds the cells that it inserts to the
+# variant's hold record, which the hold share counts.
 #
 # Margins (ns), each the hold slack that a pass aims for (runs/23):
 # - after the clock tree, -0.1: only ends that miss by more than the
@@ -352,7 +352,8 @@ $(eval $(call scan_out_stage,scan_out,$(ECO_RESULTS),$(SCAN_OUT_BUILD)))
 #   stay once inserted; the next passes judge every end again;
 # - after global routing, 0: the ECO judges the ends again on extracted
 #   wires, and cells put in there are routed like any other;
-# - in the ECO, on the layout's own extraction, HOLD_MARGIN_ECO;
+# - in the ECO's hold round, on sign-off's extraction, HOLD_MARGIN_ECO, for
+#   the global-route estimate of the nets that the round routes again;
 # - into the SRAMs, the flow's HOLD_SLACK_MARGIN of 0.1 at every pass.
 HOLD_MARGIN_CTS  := -0.1
 HOLD_MARGIN_GRT  := 0.0
@@ -360,6 +361,9 @@ HOLD_MARGIN_ECO  := 0.02
 HOLD_SRAM_MARGIN := 0.1
 MODES_RESULTS     := $(TOP_VARIANTS)/modes
 MODES_ECO_RESULTS := $(TOP_VARIANTS)/modes_eco
+MODES_HOLD_RESULTS := $(TOP_VARIANTS)/modes_hold
+MODES_ECO_ROUTED  := $(BUILD)/annecy_rdc_modes_eco
+MODES_HOLD_EXTRACTION := $(FLOW_BUILD)/annecy_rdc/modes_hold_extraction
 MODES_BUILD       := annecy_rdc_modes
 MODES_ROUTED      := $(BUILD)/annecy_rdc_modes_routed
 MODES_EXTRACTION  := $(FLOW_BUILD)/annecy_rdc/modes_extraction
@@ -376,13 +380,14 @@ define hold_pass
 	  HOLD_RECORD_IN=$(8) HOLD_RECORD=$(MODES_RESULTS)/hold_record_$(2).txt) || { rm -f $(MODES_RESULTS)/$(5); exit 1; }
 endef
 
-.PHONY: top-modes top-modes-cts top-modes-grt top-modes-route top-modes-final top-modes-eco
+.PHONY: top-modes top-modes-cts top-modes-grt top-modes-route top-modes-final top-modes-eco top-modes-hold
 top-modes: $(TOP_VARIANTS)/modes_scan_out/6_final.gds
 top-modes-cts: $(MODES_RESULTS)/4_cts.odb
 top-modes-grt: $(MODES_RESULTS)/5_1_grt.odb
 top-modes-route: $(MODES_RESULTS)/5_2_route.odb
 top-modes-final: $(MODES_RESULTS)/6_final.gds
 top-modes-eco: $(MODES_ECO_RESULTS)/6_final.gds
+top-modes-hold: $(MODES_HOLD_RESULTS)/6_final.gds
 
 $(MODES_RESULTS)/4_cts.odb: $(top_RESULTS)/3_place.odb $(FLOW_BUILD)/rdc_pair/clock_latency.stamp \
     $(call stamp,annecy_rdc_modes_cts,$(call level_sdc,annecy_rdc) $(CTS_SCRIPTS) $(HOLD_SCRIPTS),$(CTS_TOOL_ARGS) $(HOLD_MARGIN_CTS) $(HOLD_SRAM_MARGIN))
@@ -410,7 +415,9 @@ $(MODES_RESULTS)/6_final.gds: $(MODES_RESULTS)/6_final.odb $(pair_RESULTS)/6_fin
 	$(call hand_off,$(notdir $(MODES_ROUTED)),$@,final.gds)
 
 # The routed variant is repaired on sign-off's own extraction of it, as
-# release 1.0's top was, with hold in a round of its own.
+# release 1.0's top was: setup with the flow's constraints in the timing
+# ECO's two rounds (modes_eco), then, on sign-off's extraction of that
+# result, hold in the four modes in a round of its own (modes_hold).
 $(MODES_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(MODES_RESULTS)/6_final.gds
 	signoff run signoff/annecy_rdc_modes.toml --only parasitics -D build=$(MODES_ROUTED) -j $(NUM_CORES) \
 	  --out $(MODES_EXTRACTION) > $(FLOW_BUILD)/annecy_rdc/modes_extraction.log 2>&1 || \
@@ -418,31 +425,51 @@ $(MODES_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(MODES_RESULTS)/6_final.gd
 	test -f $@ && test -f $(MODES_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 
 $(MODES_ECO_RESULTS)/6_1_fill.odb: $(MODES_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
-    $(call stamp,annecy_rdc_modes_eco,flow/eco.tcl flow/eco_hold_modes.tcl $(HOLD_SCRIPTS),$(HOLD_MARGIN_ECO))
+    $(call stamp,annecy_rdc_modes_eco,flow/eco.tcl flow/eco_round.tcl)
 	mkdir -p $(MODES_ECO_RESULTS)
 	cp $(MODES_RESULTS)/6_final.odb $(MODES_ECO_RESULTS)/6_eco_start.odb
 	cp $(MODES_RESULTS)/6_final.sdc $(MODES_ECO_RESULTS)/6_eco_start.sdc
 	$(call stage,annecy_rdc,modes_eco,run FLOW_VARIANT=modes_eco RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(MODES_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
-	  ECO_HOLD_TCL=$(FLOW_DIR)/eco_hold_modes.tcl ECO_HOLD_MARGIN=$(HOLD_MARGIN_ECO) \
-	  HOLD_SRAM_MARGIN=$(HOLD_SRAM_MARGIN) HOLD_RECORD_IN=$(MODES_RESULTS)/hold_record_grt.txt \
-	  HOLD_RECORD=$(MODES_ECO_RESULTS)/hold_record_eco.txt)
+	  ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(MODES_EXTRACTION)/parasitics/fast_1p32V_m40C.spef ECO_SETUP_ONLY=1)
 	test -f $@
 
 $(MODES_ECO_RESULTS)/6_final.gds: $(MODES_ECO_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
 	$(call stage,annecy_rdc,modes_eco_gds,do-6_report do-gds FLOW_VARIANT=modes_eco)
+	$(call hand_off,$(notdir $(MODES_ECO_ROUTED)),$(MODES_ECO_RESULTS)/6_final.def,final.def)
+	$(call hand_off,$(notdir $(MODES_ECO_ROUTED)),$@,final.gds)
 
-$(eval $(call scan_out_stage,modes_scan_out,$(MODES_ECO_RESULTS),$(MODES_BUILD)))
+$(MODES_HOLD_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(MODES_ECO_RESULTS)/6_final.gds
+	signoff run signoff/annecy_rdc_modes.toml --only parasitics -D build=$(MODES_ECO_ROUTED) -j $(NUM_CORES) \
+	  --out $(MODES_HOLD_EXTRACTION) > $(FLOW_BUILD)/annecy_rdc/modes_hold_extraction.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/annecy_rdc/modes_hold_extraction.log; exit 1; }
+	test -f $@ && test -f $(MODES_HOLD_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+
+$(MODES_HOLD_RESULTS)/6_1_fill.odb: $(MODES_HOLD_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+    $(call stamp,annecy_rdc_modes_hold,flow/eco_round.tcl flow/eco_hold_modes.tcl $(HOLD_SCRIPTS),$(HOLD_MARGIN_ECO) $(HOLD_SRAM_MARGIN))
+	mkdir -p $(MODES_HOLD_RESULTS)
+	cp $(MODES_ECO_RESULTS)/6_final.odb $(MODES_HOLD_RESULTS)/6_eco_start.odb
+	cp $(MODES_ECO_RESULTS)/6_1_fill.sdc $(MODES_HOLD_RESULTS)/6_eco_start.sdc
+	$(call stage,annecy_rdc,modes_hold,run FLOW_VARIANT=modes_hold RUN_SCRIPT=$(FLOW_DIR)/eco_hold_modes.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_hold ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(MODES_HOLD_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
+	  ECO_HOLD_MARGIN=$(HOLD_MARGIN_ECO) HOLD_SRAM_MARGIN=$(HOLD_SRAM_MARGIN) \
+	  HOLD_RECORD_IN=$(MODES_RESULTS)/hold_record_grt.txt HOLD_RECORD=$(MODES_HOLD_RESULTS)/hold_record_eco.txt)
+	test -f $@
+
+$(MODES_HOLD_RESULTS)/6_final.gds: $(MODES_HOLD_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
+	$(call stage,annecy_rdc,modes_hold_gds,do-6_report do-gds FLOW_VARIANT=modes_hold)
+
+$(eval $(call scan_out_stage,modes_scan_out,$(MODES_HOLD_RESULTS),$(MODES_BUILD)))
 
 # THE RELEASE'S TOP
 # Release 1.2's top is the modes variant with its scan output stage. Its hold
-# record is the ECO's, since the scan output stage inserts no hold cell.
+# record is the ECO's hold round's, since the scan output stage inserts no
+# hold cell.
 # Release 1.1's top (scan_out) and release 1.0's (eco) stay buildable.
 RELEASE_TOP_RESULTS     := $(TOP_VARIANTS)/modes_scan_out
 RELEASE_TOP_BUILD       := $(MODES_BUILD)
 RELEASE_TOP_CONFIG      := signoff/annecy_rdc_modes.toml
 RELEASE_TOP_SIGNOFF     := $(BUILD)/signoff/annecy_rdc-modes
-RELEASE_TOP_HOLD_RECORD := $(MODES_ECO_RESULTS)/hold_record_eco.txt
+RELEASE_TOP_HOLD_RECORD := $(MODES_HOLD_RESULTS)/hold_record_eco.txt
 
 # CHECKS
 .PHONY: pair-check top-check pair-early top-early pair-flow-check top-flow-check

@@ -2923,26 +2923,39 @@ merged constraints:
   every other cell locked; after global routing the touched nets are routed
   again incrementally.
 - The routed timing ECO (``flow/eco.tcl``) runs its two rounds on sign-off's
-  extraction and its own with setup repair alone on the flow's constraints,
-  and then a third round (``flow/eco_hold_modes.tcl``) repairs hold alone in
-  the four modes' scenes on its own extraction, reroutes the touched nets
-  and repairs antennas as the other rounds do.
+  extraction and its own with setup repair alone on the flow's constraints
+  (``modes_eco``). Sign-off then extracts that result, and a round of its
+  own (``flow/eco_hold_modes.tcl``, ``modes_hold``) repairs hold alone in
+  the four modes' scenes on sign-off's extraction, reroutes the touched nets
+  and repairs antennas as the other rounds do. The layout's own nominal
+  extraction read the scan steps from the partitions' ``scan_out`` pins up
+  to 0.13 ns later than sign-off's at the fast corner, which hid misses
+  that sign-off then found (runs/23).
 - The scan output stage of release 1.1 (``flow/eco_scan_out.tcl``) follows
   unchanged, on the new ECO's final database, so ``scan_out`` is 0 outside
   test from reset on.
 
-Margins, as slack aimed above zero at each pass:
+Margins, as hold slack aimed for at each pass. The router pads ends that
+meet hold narrowly whenever its repair margin is 0 or more, which after
+global routing put a cell on each of about 450 crossing ends within
+0.03 ns of zero. Each pass's margin therefore goes into the modes' hold
+uncertainty, and the repair runs with a margin just under zero.
 
-- after the clock tree, 0 ns: the placement estimate reads the hold of the
-  endpoints that need cells pessimistically (runs/17), and the next pass
-  judges every endpoint again;
-- after global routing, 0.03 ns: on release 1.0's top, sign-off's extraction
-  read hold below the global-route estimate at the same endpoints by a median
-  of 0.004 ns and by 0.031 ns or less at 99% of the fast-corner endpoints
-  within 0.25 ns of zero (runs/23);
-- in the ECO, on the layout's own extraction: see runs/23;
-- into the SRAMs, the flow's 0.1 ns at every pass, kept as a hold uncertainty
-  on the SRAMs' clock pins that raises the pass's margin there to 0.1 ns.
+- after the clock tree, -0.1 ns: only ends that miss by more than the
+  placement estimate's known pessimism get cells (runs/17 found it reading
+  0.1 to 0.5 ns below sign-off's extraction at the worst ends), since a hold
+  cell stays once inserted;
+- after global routing, 0 ns: the ECO judges every end again on sign-off's
+  extraction, and on release 1.0's top that extraction read hold within
+  0.031 ns of the global-route estimate at 99% of the fast-corner ends near
+  zero (runs/23);
+- in the ECO's hold round, 0.02 ns on sign-off's extraction, for the
+  global-route estimate of the nets that the round routes again (within
+  0.019 ns at 95% of the ends above);
+- into the SRAMs, the flow's 0.1 ns at every pass, kept as hold uncertainty
+  on the SRAMs' clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``,
+  ``B_BIST_CLK``). A pin's uncertainty stands in place of the clock's for
+  setup too, so the setup value is set there as well.
 
 Each pass writes every cell that it inserts, whatever its name, to the
 variant's hold record (pass, instance, master), and drops and reports cells

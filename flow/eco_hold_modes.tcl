@@ -1,20 +1,40 @@
 # THE ECO'S HOLD ROUND IN THE SIGNED-OFF MODES
-# Sourced by flow/eco.tcl after its two rounds of setup repair on the flow's
-# constraints. The layout of round 2 is extracted, the session then takes
-# the four signed-off modes, which drop the flow's constraints, and a third
-# round repairs hold alone on that extraction with the margin
-# ECO_HOLD_MARGIN, routes the touched nets and repairs antennas as the
-# other rounds do.
-eco_extract
+# The routed top after the timing ECO's setup rounds, with sign-off's own
+# extraction of it at both corners. The layout's own nominal extraction read
+# the scan steps from the partitions' scan_out pins up to 0.13 ns later than
+# sign-off's at the fast corner (runs/23), so hold is repaired on sign-off's
+# wires. The four signed-off modes replace the flow's constraints, and one
+# round repairs hold alone with the margin ECO_HOLD_MARGIN, routes the
+# touched nets and repairs antennas as the timing ECO's rounds do.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+source $::env(FLOW_DIR)/eco_round.tcl
 source $::env(FLOW_DIR)/hold_modes.tcl
+
+# MODES AND PARASITICS
 hold_modes_load
 hold_modes_margin $::env(ECO_HOLD_MARGIN) $::env(HOLD_SRAM_MARGIN)
-read_spef $::env(RESULTS_DIR)/6_eco_extracted.spef
+foreach mode $::hold_modes {
+  read_spef -corner ${mode}_slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner ${mode}_fast $::env(ECO_SPEF_FAST)
+}
 report_parasitic_annotation
 
+# HOLD ROUND
 proc eco_repair {round} {
   hold_modes_repair eco
 }
-eco_round 3
+define_process_corner -ext_model_index 0 X
+eco_round hold
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 eco_extract
+eco_report "after the hold round, extracted with nominal wires"
 hold_modes_report "after the hold round, extracted with nominal wires" [hold_modes_slacks]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
