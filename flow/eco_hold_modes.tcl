@@ -15,9 +15,19 @@ source $::env(FLOW_DIR)/hold_modes.tcl
 # MODES AND PARASITICS
 hold_modes_load
 hold_modes_margin $::env(ECO_HOLD_MARGIN) $::env(HOLD_SRAM_MARGIN)
-foreach mode $::hold_modes {
-  read_spef -corner ${mode}_slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner ${mode}_fast $::env(ECO_SPEF_FAST)
+# Every scene takes its corner's extraction, the session's first two
+# (slow and fast, now of mode func) as well: a scene without it is timed
+# without wires, which in a first build put hold cells on paths that meet
+# hold by 0.5 ns and more at sign-off (runs/23).
+foreach scene [get_scenes] {
+  set name [$scene name]
+  if {[string match *slow $name]} {
+    read_spef -corner $name $::env(ECO_SPEF_SLOW)
+  } elseif {[string match *fast $name]} {
+    read_spef -corner $name $::env(ECO_SPEF_FAST)
+  } else {
+    utl::error FLW 964 "scene $name has no corner of the extraction"
+  }
 }
 report_parasitic_annotation
 
