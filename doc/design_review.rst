@@ -689,6 +689,116 @@ the outline is tried again.
        power (specification, "Power grid").
      - sign-off IR (runs/20)
 
+Hold repair in the signed-off modes (release 1.2)
+-------------------------------------------------
+
+A fresh review of the change's plan (the section "Hold repair in the
+signed-off modes" of the specification, as first written) worked cases
+through the requirements, the specification and the mode constraints. It
+looked for faults between modes and corners. Its faults and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Each mode is read once for its slow and fast scenes, so one corner's
+       mean clock arrival would set the port budgets of both, about 2.9 ns
+       apart at the top.
+     - minor
+     - No change. The budgets name a reference pin (``-reference_pin``)
+       whose arrival each scene times at its own corner. Only the choice of
+       that pin, the register nearest the mean at both corners, is shared,
+       where sign-off picks it at each corner alone.
+     - sign-off's slack and sdc checks in every mode and corner, and the
+       flat timing, both with their own budgets (runs/23)
+   * - H2
+     - A hold uncertainty set on an SRAM clock pin stands in place of the
+       clock's for setup too, which left 0 ns of setup uncertainty at the
+       SRAM inputs in the pass. The BIST clock pins had none.
+     - major
+     - Setup (0.2 ns) and hold uncertainty are both set on ``A_CLK``,
+       ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of every deskew SRAM
+       (32 pins), in every mode.
+     - each pass's log (margin line and per-scene setup); sign-off's setup
+       and hold at the SRAMs
+   * - H3
+     - A pass fails only when a scene that met setup loses it, not below
+       release 1.1's +0.240 ns, and nothing checks setup, slew and load
+       after the last hold round.
+     - minor
+     - The hold round is followed by an extraction and a report of setup,
+       hold, slew and capacitance. The +0.240 ns target is judged on
+       sign-off's figures, where every mode keeps +0.546 ns or more at the
+       slow corner.
+     - whole sign-off of ``signoff/annecy_rdc_modes.toml`` (runs/23)
+   * - H4
+     - The margin after global routing (0.03 ns as first written) sat just
+       under the measured spread, and the ECO's margin had no stated
+       reason, on an extraction that was not sign-off's.
+     - major
+     - After global routing the pass aims at 0; the ECO's hold round runs
+       on sign-off's own extraction with 0.02 ns for the rerouted nets. The
+       layout's own extraction read the scan steps up to 0.13 ns late at
+       the fast corner, which the first trial build showed at sign-off
+       (capture +0.017 ns where the pass saw +0.071 ns).
+     - runs/23 (both trial builds and the spreads measured)
+   * - H5
+     - Cells inserted after the clock tree on a pessimistic estimate stay
+       in the design and count in the share.
+     - major
+     - The pass after the clock tree aims at -0.1 ns, so only ends that
+       miss by more than the estimate's pessimism get cells (21 cells).
+     - each pass's record (runs/23)
+   * - H6
+     - The passes time the partitions by their views, so flat-only misses
+       (derates on the partition's own tree, the stitched wires) cannot be
+       repaired by them.
+     - major
+     - Not changed in the flow. The flat timing of both levels in every
+       mode at both corners must pass on the final layout.
+     - ``make own-checks`` (flat timing), runs/23
+   * - H7
+     - Func, bist and capture time the unselected ``SCD`` pins of the scan
+       steps from the partitions' ``scan_out`` into the top's tails, so the
+       passes pad them, at the cost of shift setup. The passes also run
+       before the scan output gates exist.
+     - minor
+     - Kept, since sign-off times those pins in every mode. The class table
+       gives their cells, and shift setup stays +0.757 ns at the slow
+       corner. Hold cells on ``scan_out`` paths are counted in the table.
+     - sign-off's shift setup; runs/23's class table
+   * - H8
+     - A recorded cell resized, replaced or removed by later repairs, and
+       delay cells elsewhere, could be counted wrongly.
+     - minor
+     - The share takes each cell's area from the netlist, each pass drops
+       and reports recorded cells that were taken out, and a recorded cell
+       missing from the netlist fails the check. Delay cells count wherever
+       they stand.
+     - ``make own-bad-cases``: recorded cells renamed, 1,000 buffers added
+       to the record
+   * - H9
+     - The shared padding would change the clock root that the variant
+       keeps, and move the stagger and the clock root lead.
+     - minor
+     - Not carried (runs/23): the share is met without it.
+     - runs/23
+   * - H10
+     - The scan output stage is tied to release 1.0's database and frozen
+       table.
+     - minor
+     - The stage runs as a second instance (``modes_scan_out``) on the new
+       ECO's database, signed off by the new configuration, whose
+       ``[frozen]`` table starts from release 1.1's final DEF.
+     - whole sign-off of ``signoff/annecy_rdc_modes.toml``
+
 Findings for the next base layout
 ---------------------------------
 
