@@ -502,15 +502,21 @@ top-early:
 # database is newer than the one before it, held against the open items.
 CHECK_STAGES := 3_place 4_cts 5_1_grt 5_route 6_final
 
+# The top's checks read release 1.2's variant once it has a clock tree.
+check_variant = $(if $(and $(filter annecy_rdc,$(1)),$(wildcard $(MODES_RESULTS)/4_cts.odb)),modes,base)
+check_dir     = $(FLOW_BUILD)/$(1)/$(2)/ihp-sg13g2/$(1)/$(call check_variant,$(1))
+
 define flow_report
-	cd $(call results_dir,$(1)) && stage=; previous=; \
+	cd $(call check_dir,$(1),results) && stage=; previous=; \
 	for candidate in $(CHECK_STAGES); do \
 	  if [ -f $$candidate.odb ] && { [ -z "$$previous" ] || [ ! $$previous.odb -nt $$candidate.odb ]; }; then \
 	    stage=$$candidate; previous=$$candidate; \
 	  else break; fi; \
 	done; \
 	test -n "$$stage" || { echo "$(1) has no placed stage"; exit 1; }; \
-	cd $(ROOT) && $(call orfs,$(1),run RUN_SCRIPT=$(FLOW_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
+	cd $(ROOT) && $(call orfs,$(1),run FLOW_VARIANT=$(call check_variant,$(1)) \
+	  RUN_SCRIPT=$(FLOW_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
+	  CHECK_HOLD_MODES=$(if $(filter modes,$(call check_variant,$(1))),1,0) \
 	  CHECK_STAGE=$$stage CHECK_REPORT=$(FLOW_BUILD)/$(1)/flow_checks.rpt \
 	  CHECK_SRAM_REPORT=$(FLOW_BUILD)/$(1)/sram_clock.rpt \
 	  CHECK_CLOCK_REPORT=$(FLOW_BUILD)/$(1)/clock_latency.new) > $(FLOW_BUILD)/$(1)/flow_checks.log 2>&1 || \
@@ -522,9 +528,9 @@ endef
 define flow_check
 	$(call flow_report,$(1))
 	$(PYTHON) scripts/check_flow.py $(1) --report $(FLOW_BUILD)/$(1)/flow_checks.rpt \
-	  --sram $(FLOW_BUILD)/$(1)/sram_clock.rpt --drc $(call reports_dir,$(1))/5_route_drc.rpt \
+	  --sram $(FLOW_BUILD)/$(1)/sram_clock.rpt --drc $(call check_dir,$(1),reports)/5_route_drc.rpt \
 	  --clock $(FLOW_BUILD)/$(1)/clock_latency.rpt $(2) \
-	  --logs $(call logs_dir,$(1))/1_synth.log $(wildcard $(call logs_dir,$(1))/4_1_cts.log) \
+	  --logs $(call logs_dir,$(1))/1_synth.log $(wildcard $(call check_dir,$(1),logs)/4_1_cts.log) \
 	  --pending signoff/pending
 endef
 
@@ -550,10 +556,11 @@ top-flow-check:
 # The flow at full size, each level as far as it is known to go, then every
 # check on what it reached. A stage that fails ends the level's run, and the
 # checks still run on the stages before it. The top runs to its placement,
-# from which release 1.2's variant starts, and that variant to detailed
-# routing.
+# from which release 1.2's variant starts, and that variant to its final
+# layout with the ECO and the scan output stage, whose netlist the
+# equivalence proof needs with scan_out compared.
 CI_STAGE_rdc_pair   := gds
-CI_STAGE_annecy_rdc := modes-route
+CI_STAGE_annecy_rdc := modes
 
 .PHONY: ci-flow
 ci-flow:

@@ -140,7 +140,10 @@ listed $out unrouted_nets $unrouted
 
 # TIMING
 puts $out [format "setup_slack %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $out [format "hold_slack %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set hold_modes [expr {[info exists ::env(CHECK_HOLD_MODES)] && $::env(CHECK_HOLD_MODES)}]
+if {!$hold_modes} {
+  puts $out [format "hold_slack %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 close $out
 
 # SRAM CLOCK ADVANCE
@@ -153,4 +156,29 @@ if {$stage_number >= 4} {
 if {$stage_number >= 4} {
   source $::env(FLOW_DIR)/clock_latency.tcl
   report_clock_latency_spread $::env(CHECK_CLOCK_REPORT)
+}
+
+# HOLD IN THE SIGNED-OFF MODES
+# A variant whose hold is repaired in the four signed-off modes has its hold
+# read there, since the flow's merged constraints check the clock crossings
+# with no common clock path. Every scene takes the stage's parasitics.
+if {$hold_modes} {
+  source $::env(FLOW_DIR)/hold_modes.tcl
+  hold_modes_load
+  if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+    foreach scene [get_scenes] {
+      read_spef -corner [$scene name] $::env(RESULTS_DIR)/$stage.spef
+    }
+  } elseif {$stage_number >= 5} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  set worst {}
+  dict for {name values} [hold_modes_slacks] {
+    lappend worst [lindex $values 1]
+  }
+  set out [open $::env(CHECK_REPORT) a]
+  puts $out [format "hold_slack %.3f" [tcl::mathfunc::min {*}$worst]]
+  close $out
 }
