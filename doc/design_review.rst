@@ -735,7 +735,7 @@ them:
      - minor
      - The hold round is followed by an extraction and a report of setup,
        hold, slew and capacitance. The +0.240 ns target is judged on
-       sign-off's figures, where every mode keeps +0.546 ns or more at the
+       sign-off's figures, where every mode keeps +0.548 ns or more at the
        slow corner.
      - whole sign-off of ``signoff/annecy_rdc_modes.toml`` (runs/23)
    * - H4
@@ -771,7 +771,7 @@ them:
        before the scan output gates exist.
      - minor
      - Kept, since sign-off times those pins in every mode. The class table
-       gives their cells, and shift setup stays +0.757 ns at the slow
+       gives their cells, and shift setup stays +0.752 ns at the slow
        corner. Hold cells on ``scan_out`` paths are counted in the table.
      - sign-off's shift setup; runs/23's class table
    * - H8

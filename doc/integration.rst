@@ -16,7 +16,11 @@ off again with the same figures. Figures marked "own checks" come from the
 project's own checks of that run (``make own-checks``, ``make ir-shift``). Release 1.1
 changed only the top's scan outputs, by an ECO on that layout (see "Scan
 and memory BIST"). The figures that it moved are listed under "Release
-1.1", from the release 1.1 run (``runs/22_release_1_1.rst``).
+1.1", from the release 1.1 run (``runs/22_release_1_1.rst``). Release 1.2
+lays the top's cells out again from release 1.0's placement, with its hold
+repaired in the signed-off modes, and keeps the pins, the outline and the
+partition. The figures that it moved are listed under "Release 1.2", from
+the release 1.2 run (``runs/23_hold_by_mode.rst``).
 
 Views
 -----
@@ -37,8 +41,8 @@ never starts a layout stage, so a missing database ends it with a message.
        ``[files]``)
    * - abstract
      - ``annecy_rdc.lef``
-     - written from the top's final database (the scan output ECO's
-       variant)
+     - written from the top's final database (release 1.2's variant with
+       its scan output stage)
    * - timing
      - ``annecy_rdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - one timer run a corner on the final database, with sign-off's
@@ -80,7 +84,7 @@ Checks of the views
 supply pin, a setup arc shifted by 50 ps, a missing arc, slow delays in the
 fast view, a truncated timer run, and a sign-off report of another layout.
 
-On the release 1.1 layouts (run 22) we get:
+On the release 1.2 layouts (run 23) we get:
 
 .. list-table::
    :header-rows: 1
@@ -96,17 +100,17 @@ On the release 1.1 layouts (run 22) we get:
    * - largest difference, checks and earliest delays
      - 2.2 ps
      - 0.6 ps
-     - 0.7 ps
+     - 0.4 ps
    * - largest difference, latest clock to output
-     - 10.1 ps
-     - 4.1 ps
-     - 2.5 ps
+     - 9.9 ps
+     - 3.9 ps
+     - 2.4 ps
 
 The LEF matched its DEF in size (3332.64 x 2087.82 um) and in all 254 pins.
 The latest clock-to-output arcs sit 4 to 10 ps above the timer's arrival at
 the slow corner, for a reason we have not traced, so the check allows 12 ps
 on them and 5 ps elsewhere. The manifest lists 26 files, from the whole
-sign-off runs of the partition and of the scan output ECO in run 22, whose
+sign-off runs of the partition and of release 1.2's top in run 23, whose
 handed-off files and sources it found unchanged. Every bad case failed.
 
 Notes on the timing views
@@ -547,3 +551,77 @@ place of every other cell are unchanged, and the partition is release
      - 4.039 ns
 
 Every other figure in these notes is unchanged in release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 repairs the top's hold in the four signed-off modes instead of
+the flow's merged constraints, which cuts the top's hold cells from 810 to
+217. The top is laid out again from release 1.0's placement with release
+1.1's scan output gates. Ports, pins, pin order, outline, supply taps and
+the partition are unchanged, so the block drops in place of release 1.1's.
+Its cells, clock tree and wires are new, so the port timing moved within
+the budgets of the specification. The figures that moved, from the release
+1.2 run (``runs/23_hold_by_mode.rst``), slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - top cell area
+     - 394,213 um2
+     - 388,577 um2
+   * - top hold cells, share of cell area
+     - 810, 2.44%
+     - 217, 0.83%
+   * - power, functional workload
+     - 287.013 mW
+     - 287.035 mW
+   * - ``reg_rdata`` clock to output (Liberty)
+     - 5.211 to 6.703 ns
+     - 5.257 to 6.745 ns; single bits moved by -0.73 to +0.64 ns
+   * - ``reg_wdata``, ``reg_addr`` setup (Liberty)
+     - -2.855 to -2.093 ns
+     - -3.146 to -2.131 ns
+   * - ``reg_wdata``, ``reg_addr`` hold (Liberty)
+     - 2.688 to 3.406 ns
+     - 2.719 to 3.675 ns
+   * - ``reg_ack`` clock to output, slow and fast (Liberty)
+     - release 1.1's view
+     - +0.119 ns and +0.123 ns later
+   * - ``m_axis_*`` and ``scan_in`` arcs (Liberty)
+     - release 1.1's view
+     - within 0.15 ns and 0.31 ns of release 1.1's
+   * - minimum period, ``clk_reg`` / ``clk_sample`` (Liberty)
+     - 8.723 / 6.354 ns
+     - 9.009 / 6.117 ns
+   * - clock tree path, ``clk_sample`` max
+     - release 1.1's tree
+     - +0.041 ns
+   * - mean clock arrival, ``clk_sample`` / ``clk_reg`` / ``scan_clk[0]``
+       (sign-off)
+     - 4.364 / 4.124 / 4.251 ns; fast 1.921 / 1.858 / 1.873 ns
+     - 4.359 / 4.101 / 4.244 ns; fast 1.925 / 1.833 / 1.872 ns
+   * - ``clk_sample`` insertion and skew over both levels (own checks)
+     - 4.460 and 0.516 ns; fast 1.945 and 0.252 ns
+     - 4.502 and 0.564 ns; fast 1.958 and 0.267 ns
+   * - least gap between shift groups (own checks)
+     - 2.572 ns; fast 2.759 ns
+     - 2.540 ns; fast 2.745 ns
+   * - static drop, shift workload, at the top
+     - 0.670% (8.04 mV on VDD), 244.1 mW
+     - 0.683% (8.20 mV on VDD), 244.0 mW
+   * - shift window reference arrival, ``scan_clk0``
+     - 4.039 ns
+     - 4.032 ns
+   * - latest input change in the test windows
+     - 9.46, 7.46, 8.06 and 9.96 ns
+     - 9.45, 7.45, 8.05 and 9.95 ns
+   * - switch of ``scan_en``, flat, capture clocking, hold
+     - +0.601 ns
+     - +0.432 ns
+
+The Liberty views keep 888 port arcs. Every other figure in these notes
+is unchanged in release 1.2.

@@ -2966,8 +2966,10 @@ reported, and the pass fails if a scene that met setup before no longer
 does.
 
 runs/17's shared padding (the register file's test clock taken from the end
-of group 0's padding) is carried only if the hold need per mode and corner
-at the clock tree stage shows that it pays; runs/23 gives the decision.
+of group 0's padding) is not carried. At the clock tree stage it saved
+about 30% of the capture and shift need, which would take the top's share
+from 0.83% to about 0.6% at best, while it changes the clock root that the
+variant keeps (runs/23).
 
 The new top has its own sign-off configuration
 (``signoff/annecy_rdc_modes.toml``) with the same locked limits and all four
@@ -3114,7 +3116,9 @@ share over the whole design, with the partition counted four times, is given
 beside it and is not what the limit reads. On the layouts of runs/14
 (``make own-hold-share``) the top holds 2.44% and the partition 0.20%, which
 is 0.46% over the whole design, so the top alone misses the limit. Run 17
-sorts the top's hold cells by the paths they serve.
+sorts the top's hold cells by the paths they serve. Release 1.2's top, with
+hold repaired in the signed-off modes, holds 217 hold cells and 0.83%, which
+is 0.27% over the whole design (runs/23).
 
 A tail's domain is found by tracing each flop's clock pin back through
 buffers, inverters and clock gates to a mux of the clock root:

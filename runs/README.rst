@@ -236,3 +236,17 @@ yet.
      - 0
      - final DEFs equal to release 1.0's byte for byte; all three runs
        SIGNOFF PASS
+   * - `23 <23_hold_by_mode.rst>`_
+     - ``annecy_rdc``
+     - release 1.2: hold repaired in the four signed-off modes from release
+       1.0's placement, five builds, the last kept; clean checkout to GDS,
+       whole sign-off of the partition and the new top with record, own
+       checks, release run of the new top
+     - partition +0.415, top +0.548
+     - 0
+     - partition +0.099, top +0.017
+     - top 13,607 tracks over the adjusted capacity, none over the raw
+     - 0
+     - top hold cells 217 (3,226 um2, 0.83%) against 810; cell area
+       388,577 um2; release 1.0's and 1.1's final DEFs rebuilt with run
+       22's MD5 sums
