@@ -14,8 +14,9 @@ Result: 208 cells in the hold record, 217 hold cells in all and 3,226 um2,
 0.83% of the top's cell area. Sign-off's hold is +0.017 ns or more in every
 mode at both corners, setup at the slow corner +0.548 ns or more, and the
 cell area 388,577 um2 against release 1.1's 394,213 um2. The figures below
-come from the working build of commit 7488200's flow unless a line names
-the release run, which is given at the end.
+come from the working build of the flow of commit 7488200, whose final top
+DEF equals the release run's byte for byte (MD5 9ebb30a7...), unless a line
+names the release run, which is given at the end.
 
 Multi-scene repair
 ------------------
@@ -120,6 +121,11 @@ Margins
 
 Passes of build E
 -----------------
+
+The pass after global routing routes the design globally again in its own
+session before it times it, so its routes are not the stage's: 13,607
+tracks over the adjusted capacity against the stage's 12,695 (release 1.0:
+12,957), none over the raw capacity in either. Detailed routing is clean.
 
 Worst hold slack on the modes' own constraints (ns) before and after each
 pass, at each mode and corner. ``func`` and ``bist`` read the same, as do
@@ -227,9 +233,9 @@ input, clock tree and stagger checks. The share is met without it.
 Classes on the new layout
 -------------------------
 
-Run 17's method on build E's final layout as sign-off exported it (build
-E, the ``modes3`` trial of sign-off), with the hold record naming the
-passes' cells:
+Run 17's method on build E's final layout as a trial sign-off of the
+working build exported it, with its extraction and the hold record naming
+the passes' cells:
 
 .. code-block:: text
 
@@ -317,6 +323,113 @@ worst, from ``u_pair3/sts_active[7]`` with two crossing hold cells of
 ``u_cfg_cdc.read_staged[0]`` is the third worst at +1.103 ns. The cause
 that L1 names, the partition's weakly driven status and signature outputs
 over long wires, stays for the next base layout.
+
+Release run
+-----------
+
+One ``make signoff NUM_CORES=8`` on a clean checkout of commit 7488200 with
+an empty build folder. The layouts step printed the final DEFs' MD5 sums:
+
+.. code-block:: text
+
+   a3f37818cc66725680509fa53b1f446e  rdc_pair/final.def
+   ec8cfae5ac9b1952586b508ad09a5d78  annecy_rdc/final.def             release 1.0
+   64603b5ca87eea0483909cdc8db49196  annecy_rdc_scan_out/final.def    release 1.1
+   9ebb30a71a552ed9d1acc7cc59cb7ea5  annecy_rdc_modes/final.def       release 1.2
+
+The first three equal run 22's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+     - outcome
+   * - every layout: partition, views, release 1.0's top and ECO, release
+       1.1's scan output ECO, release 1.2's top
+     - 1,851
+     - done; the three hold passes recorded 21, 187 and 0 cells
+   * - partition, whole sign-off with record
+     - 3,673
+     - ``SIGNOFF PASS rdc_pair: 27 passed; not applicable: lock, frozen,
+       rebuilt, levels, goals, faults, record``
+   * - release 1.2's top, whole sign-off with record
+     - 3,056
+     - ``SIGNOFF PASS annecy_rdc-modes: 30 passed; not applicable: lock,
+       rebuilt, faults, record``
+   * - own checks
+     - 892
+     - all pass; hold share top 0.830%, partition 0.201%, design 0.272%
+   * - test windows at the pins
+     - 3
+     - written to ``doc/test_windows.inc``
+   * - netlist simulations and equivalence
+     - 249
+     - loop latency, scan shift of both levels, memory BIST (24 of 24), the
+       four-state run on the RTL and on the final netlists, equivalence of
+       the partition and of the top both ways: all pass
+   * - shift workload's drop
+     - 374
+     - partition 0.139%, top 0.683% (244.0 mW): both pass
+   * - in all
+     - 10,098 (2 h 48 min)
+     - every step passed
+
+Eight threads each. The checkout had no shared folder beside it, so the
+sign-off runs found no lock to compare (``lock`` not applicable). With the
+folder in place, ``signoff lock`` passed in that checkout before the release
+run. The partition's synthesis in this run took far longer than its usual
+minute, while the CI trial below synthesized beside it.
+
+``signoff run signoff/annecy_rdc_modes.toml --release -j 6`` in the same
+build and checkout, whose ``runs/signoff.csv`` the record runs had written:
+``SIGNOFF PASS annecy_rdc-modes: 32 passed; not applicable: rebuilt,
+faults`` in 1,903 s, with ``lock`` passing and ``record`` passing 16 of 16
+figures. It ran beside the target's own checks, simulations and drop.
+
+Sign-off's figures of the new top: setup +0.548 ns, hold +0.017 ns, cell
+area 388,577 um2 (goal at most 394,213), power 287.035 mW (release 1.1:
+287.013), IR drop 0.863%, ``[frozen]`` ports, pins, pin order and outline
+unchanged against release 1.1's DEF.
+
+Own checks:
+
+.. code-block:: text
+
+   FIGURE flat_setup_func_slow_ns 0.415       FIGURE flat_hold_func_fast_ns 0.035
+   FIGURE flat_setup_shift_slow_ns 0.506      FIGURE flat_hold_shift_fast_ns 0.058
+   FIGURE flat_setup_capture_slow_ns 5.810    FIGURE flat_hold_capture_fast_ns 0.058
+   FIGURE flat_clock_insertion_slow_ns 4.502  FIGURE flat_clock_skew_slow_ns 0.564
+   FIGURE flat_stagger_slow_ns 2.540          FIGURE flat_stagger_fast_ns 2.745
+   FIGURE hold_share_annecy_rdc_pct 0.830     HOLD SHARE PASS
+   FIGURE hold_share_pct 0.272                SCAN CHAINS PASS
+   scan_shift annecy_rdc: PASS                BIST PASS
+   eqcheck annecy_rdc: PASS                   eqcheck annecy_rdc_test_mode_free: PASS
+   ir_shift annecy_rdc: PASS (0.683% against 1.12%)
+
+``make handoff`` wrote the views from the new top's database and the whole
+sign-off runs above in 74 s. The top's Liberty views matched the timer on
+888 port arcs at each corner, within 2.2 ps in checks and earliest delays
+and 9.9 ps in the latest clock-to-output delays (slow), and the manifest
+lists 26 files. ``make handoff-bad-cases`` failed all eight cases. Against
+release 1.1's views, the register port's arcs moved most, bit by bit by up
+to 0.73 ns at the slow corner (``doc/integration.rst``, "Release 1.2"),
+within the budgets that sign-off checks.
+
+The bad cases were run after the target in the release build: ``make
+own-bad-cases`` (15 cases, the recorded hold cells renamed in the final
+netlist and 1,000 buffers added to the hold record among them; the share
+check failed on the first with "208 cells of the hold record are not in"
+the netlist and on the second at 3.40%), ``make sim-bad-cases`` (10 cases)
+and ``make handoff-bad-cases`` (8 cases). Every case failed, as it must.
+
+CI trial: on a clean clone with an empty build folder, ``make ci-flow
+NUM_CORES=4`` first stopped in the top's flow check, which read the base
+top at its placement, and equivalence failed on a netlist without the scan
+output gates. After the flow check moved to the variant and CI's top went
+on to the scan output stage, ``make ci-flow``, the netlist simulations and
+equivalence passed there in 1,529 s, on stages that the first trial had
+left.
 
 What was not run
 ----------------
