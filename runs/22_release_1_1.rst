@@ -86,7 +86,7 @@ Own checks
    SCAN CHAINS PASS
    scan_shift annecy_rdc: PASS                BIST PASS
    xcheck: PASS (RTL)                         xcheck: PASS (final netlists)
-   eqcheck annecy_rdc: PASS                   eqcheck annecy_rdc_test_mode_free: PASS
+   equivalence of the top, test_mode at 0 and test_mode free: both proved
    ir_shift annecy_rdc: PASS (0.670% against 1.12%)
 
 Against run 20, the ECO moved the flat switch of ``scan_en`` by up to 3 ps

@@ -375,11 +375,11 @@ The first three equal run 22's.
      - 10,098 (2 h 48 min)
      - every step passed
 
-Eight threads each. The checkout had no shared folder beside it, so the
-sign-off runs found no lock to compare (``lock`` not applicable). With the
-folder in place, ``signoff lock`` passed in that checkout before the release
-run. The partition's synthesis in this run took far longer than its usual
-minute, while the CI trial below synthesized beside it.
+Eight threads each. The two record runs found no locked files to compare
+in that checkout (``lock`` not applicable); ``signoff lock`` passed there
+before the release run, whose own ``lock`` check passed. The partition's synthesis in this run took far longer than its usual
+minute, with the CI trial below running beside it; the cause was not
+traced.
 
 ``signoff run signoff/annecy_rdc_modes.toml --release -j 6`` in the same
 build and checkout, whose ``runs/signoff.csv`` the record runs had written:
@@ -404,7 +404,7 @@ Own checks:
    FIGURE hold_share_annecy_rdc_pct 0.830     HOLD SHARE PASS
    FIGURE hold_share_pct 0.272                SCAN CHAINS PASS
    scan_shift annecy_rdc: PASS                BIST PASS
-   eqcheck annecy_rdc: PASS                   eqcheck annecy_rdc_test_mode_free: PASS
+   equivalence of the top, test_mode at 0 and test_mode free: both proved
    ir_shift annecy_rdc: PASS (0.683% against 1.12%)
 
 ``make handoff`` wrote the views from the new top's database and the whole
