@@ -23,8 +23,10 @@ help:
 	@echo "top-scan-out: release 1.1's top (release 1.0's with the scan output gates)"
 	@echo "top-modes: release 1.2's top (hold repaired in the signed-off modes, with the gates);"
 	@echo "  top-modes-cts, -grt, -route, -final, -eco stop on the way"
-	@echo "signoff: every layout, whole sign-off of the partition and of release 1.2's top, own checks;"
-	@echo "  signoff-release-1.1: release 1.1's two sign-off runs; handoff: the views of release 1.2"
+	@echo "top-buses: release 1.3's top (release 1.2's with the north supply buses 5 um apart)"
+	@echo "signoff: every layout, whole sign-off of the partition and of release 1.3's top, own checks;"
+	@echo "  signoff-release-1.1, -1.2: earlier releases' sign-off runs; handoff: the views of release 1.3"
+	@echo "recommended-rules GDS=...: the kit's recommended TopMetal rules; metal-only-check; current-density"
 	@echo "own-checks sim-checks ir-shift ir-maps test-windows pictures, and their *-bad-cases"
 	@echo "pictures: both final layouts coloured by unit, into doc/img"
 
@@ -460,15 +462,60 @@ $(MODES_HOLD_RESULTS)/6_final.gds: $(MODES_HOLD_RESULTS)/6_1_fill.odb $(pair_RES
 
 $(eval $(call scan_out_stage,modes_scan_out,$(MODES_HOLD_RESULTS),$(MODES_BUILD)))
 
+# NORTH SUPPLY BUSES
+# Release 1.3: release 1.2's final top with its north supply buses moved
+# apart to the kit's recommended TopMetal2 spacing, a TopMetal2 and TopVia2
+# change only (flow/eco_north_buses.tcl). BUS_VDD_SHARE is the part of the
+# added spacing taken from the VDD bus's width, the rest from the VSS bus's.
+BUSES_RESULTS := $(TOP_VARIANTS)/buses
+BUSES_BUILD   := annecy_rdc_buses
+BUS_SPACING   := 5.0
+BUS_VDD_SHARE := 0.5
+
+.PHONY: top-buses
+top-buses: $(BUSES_RESULTS)/6_final.gds
+
+$(BUSES_RESULTS)/6_1_fill.odb: $(TOP_VARIANTS)/modes_scan_out/6_final.gds \
+    $(call stamp,annecy_rdc_buses,flow/eco_north_buses.tcl,$(BUS_SPACING) $(BUS_VDD_SHARE))
+	mkdir -p $(BUSES_RESULTS)
+	cp $(TOP_VARIANTS)/modes_scan_out/6_final.odb $(BUSES_RESULTS)/6_eco_start.odb
+	cp $(TOP_VARIANTS)/modes_scan_out/6_1_fill.sdc $(BUSES_RESULTS)/6_eco_start.sdc
+	$(call stage,annecy_rdc,buses,run FLOW_VARIANT=buses RUN_SCRIPT=$(FLOW_DIR)/eco_north_buses.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_buses BUS_SPACING=$(BUS_SPACING) BUS_VDD_SHARE=$(BUS_VDD_SHARE))
+	test -f $@
+
+$(BUSES_RESULTS)/6_final.gds: $(BUSES_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds
+	$(call stage,annecy_rdc,buses_gds,do-6_report do-gds FLOW_VARIANT=buses)
+	LEVEL_LEFS='$(TECH_LEF) $(CELL_LEF) $(LEFS_annecy_rdc)' LAYOUT_DEF=$(BUSES_RESULTS)/6_final.def \
+	  LAYOUT_PICTURE=$(FLOW_BUILD)/annecy_rdc/6_buses.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW_DIR)/layout_picture.tcl > $(FLOW_BUILD)/annecy_rdc/6_buses_picture.log 2>&1
+	$(call hand_off,$(BUSES_BUILD),$(BUSES_RESULTS)/6_final.def,final.def)
+	$(call hand_off,$(BUSES_BUILD),$@,final.gds)
+
+# The change must leave TopVia1 and TopMetal1 as they were in release 1.2's
+# GDS. Sign-off's frozen check holds the layers below, and TopMetal1 only as
+# the database's vias, whose enclosures change with their rows. TopMetal2
+# differs, which is the check's bad case.
+LAYER_XOR = $(KLAYOUT_PYTHON) scripts/layer_xor.py $(BUILD)/$(MODES_BUILD)/final.gds $(BUILD)/$(BUSES_BUILD)/final.gds \
+  --top annecy_rdc --layers
+
+.PHONY: metal-only-check metal-only-bad-case
+metal-only-check:
+	$(LAYER_XOR) TopVia1 TopMetal1
+
+metal-only-bad-case:
+	$(LAYER_XOR) TopMetal2; test $$? -eq 1
+
 # THE RELEASE'S TOP
-# Release 1.2's top is the modes variant with its scan output stage. Its hold
-# record is the ECO's hold round's, since the scan output stage inserts no
-# hold cell.
-# Release 1.1's top (scan_out) and release 1.0's (eco) stay buildable.
-RELEASE_TOP_RESULTS     := $(TOP_VARIANTS)/modes_scan_out
-RELEASE_TOP_BUILD       := $(MODES_BUILD)
-RELEASE_TOP_CONFIG      := signoff/annecy_rdc_modes.toml
-RELEASE_TOP_SIGNOFF     := $(BUILD)/signoff/annecy_rdc-modes
+# Release 1.3's top is release 1.2's with the north buses moved apart. Its
+# hold record is release 1.2's ECO hold round's, since neither the scan
+# output stage nor the bus change inserts a hold cell.
+# Release 1.2's top (modes), release 1.1's (scan_out) and release 1.0's (eco)
+# stay buildable.
+RELEASE_TOP_RESULTS     := $(BUSES_RESULTS)
+RELEASE_TOP_BUILD       := $(BUSES_BUILD)
+RELEASE_TOP_CONFIG      := signoff/annecy_rdc_buses.toml
+RELEASE_TOP_SIGNOFF     := $(BUILD)/signoff/annecy_rdc-buses
 RELEASE_TOP_HOLD_RECORD := $(MODES_HOLD_RESULTS)/hold_record_eco.txt
 
 # CHECKS
@@ -558,9 +605,10 @@ top-flow-check:
 # checks still run on the stages before it. The top runs to its placement,
 # from which release 1.2's variant starts, and that variant to its final
 # layout with the ECO and the scan output stage, whose netlist the
-# equivalence proof needs with scan_out compared.
+# equivalence proof needs with scan_out compared, then through release
+# 1.3's bus change, which adds about a minute.
 CI_STAGE_rdc_pair   := gds
-CI_STAGE_annecy_rdc := modes
+CI_STAGE_annecy_rdc := buses
 
 .PHONY: ci-flow
 ci-flow:
@@ -584,13 +632,15 @@ ci-flow:
 # of the partition and of the release's top, then the project's own checks
 # on the final layouts. It runs outside CI. The sign-off runs write their
 # figures to runs/signoff.csv, and each step's time is printed. The layouts
-# step also rebuilds release 1.0's and release 1.1's tops and prints the
-# MD5 sums of every final DEF. Release 1.1's sign-off runs (release 1.0's
-# top, then its scan output ECO) are the target signoff-release-1.1.
-SIGNOFF_STEPS := layouts pair-signoff modes-signoff own-checks test-windows sim-checks ir-shift
+# step also rebuilds the tops of releases 1.0 to 1.2 and prints the MD5 sums
+# of every final DEF. The bus checks hold release 1.3's change to TopMetal2
+# and TopVia2, to the kit's recommended rules and to the current density of
+# the supply wires. Earlier releases' sign-off runs are the targets
+# signoff-release-1.1 and signoff-release-1.2.
+SIGNOFF_STEPS := layouts pair-signoff buses-signoff own-checks bus-checks test-windows sim-checks ir-shift
 
-.PHONY: signoff signoff-layouts signoff-pair-signoff signoff-modes-signoff signoff-top-signoff signoff-eco-signoff \
-  signoff-release-1.1
+.PHONY: signoff signoff-layouts signoff-pair-signoff signoff-buses-signoff signoff-modes-signoff \
+  signoff-top-signoff signoff-eco-signoff signoff-release-1.1 signoff-release-1.2 bus-checks
 signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -602,14 +652,26 @@ signoff:
 	exit $$failed
 
 signoff-layouts:
-	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco top-scan-out top-modes
-	cd $(BUILD) && md5sum rdc_pair/final.def annecy_rdc/final.def $(SCAN_OUT_BUILD)/final.def $(MODES_BUILD)/final.def
+	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco top-scan-out top-modes top-buses
+	cd $(BUILD) && md5sum rdc_pair/final.def annecy_rdc/final.def $(SCAN_OUT_BUILD)/final.def $(MODES_BUILD)/final.def \
+	  $(BUSES_BUILD)/final.def
 
 signoff-pair-signoff:
 	signoff run signoff/rdc_pair.toml --record -j $(NUM_CORES)
 
-signoff-modes-signoff:
+signoff-buses-signoff:
 	signoff run $(RELEASE_TOP_CONFIG) --record -j $(NUM_CORES)
+
+signoff-modes-signoff:
+	signoff run signoff/annecy_rdc_modes.toml --record -j $(NUM_CORES)
+
+bus-checks:
+	@failed=0; \
+	$(MAKE) --no-print-directory metal-only-check || failed=1; \
+	$(MAKE) --no-print-directory recommended-rules GDS=$(BUILD)/$(BUSES_BUILD)/final.gds || failed=1; \
+	$(MAKE) --no-print-directory current-density SIGNOFF_RUN=$(RELEASE_TOP_SIGNOFF) \
+	  LAYOUT_DEF=$(BUILD)/$(BUSES_BUILD)/final.def || failed=1; \
+	exit $$failed
 
 signoff-top-signoff:
 	signoff run signoff/annecy_rdc.toml --record -j $(NUM_CORES)
@@ -620,6 +682,9 @@ signoff-eco-signoff:
 signoff-release-1.1:
 	$(MAKE) --no-print-directory signoff-top-signoff
 	$(MAKE) --no-print-directory signoff-eco-signoff
+
+signoff-release-1.2:
+	$(MAKE) --no-print-directory signoff-modes-signoff
 
 # PICTURES
 # Each level's final layout with its cells coloured by unit, for the README.
@@ -648,3 +713,5 @@ pictures:
 # The top's final layout is the release's.
 IR_SHIFT_RESULTS_annecy_rdc = $(RELEASE_TOP_RESULTS)
 -include mk/ir_shift.mk
+-include mk/recommended.mk
+-include mk/current.mk

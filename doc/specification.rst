@@ -2646,14 +2646,55 @@ strip's own, 12 um east of the VDD strap, which keeps the rows that hold the
 sample port buffers and the partitions' clock trunks. Each port's own
 buffer is put beside its pin before detailed placement.
 
-The north margin holds, from the core's edge outwards, a 16 um VSS bus, a
-16 um VDD bus and a row of taps 8 um deep, all on TopMetal2 and 2 um apart.
-VSS straps run into the VSS bus. VDD straps stop 2 um short of it, drop to
-TopMetal1 through a TopVia2 array, pass under the VSS bus and rise into the
-VDD bus. The VSS taps reach the VSS bus the same way under the VDD bus. Five
-taps per rail, 16 um wide, are spread evenly over that rail's straps and
-are the top's only supply pins. Both nets were found connected over every
-shape after placement.
+The north margin holds, from the core's edge outwards, a VSS bus, a VDD
+bus and a row of taps 8 um deep, all on TopMetal2. VSS straps run into the
+VSS bus. VDD straps stop 2 um short of it, drop to TopMetal1 through a
+TopVia2 array, pass under the VSS bus and rise into the VDD bus. The VSS
+taps reach the VSS bus the same way under the VDD bus. Five taps per rail,
+16 um wide, are spread evenly over that rail's straps and are the top's only
+supply pins. Both nets were found connected over every shape after
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - VSS bus (y, um)
+     - VDD bus (y, um)
+     - between the buses
+     - TopVia2 arrays under each bus
+   * - 1.0 to 1.2
+     - 2043.82 to 2059.82, 16 um
+     - 2061.82 to 2077.82, 16 um
+     - 2 um
+     - 33 of 4 x 8 cuts
+   * - 1.3
+     - 2043.82 to 2058.32, 14.5 um
+     - 2063.32 to 2077.82, 14.5 um
+     - 5 um
+     - 33 of 4 x 7 cuts
+
+The kit recommends 5 um of TopMetal2 space beside a line wider than 5 um
+over a parallel run of more than 50 um (TM2.bR). Releases 1.0 to 1.2 build
+the margin with ``flow/pdn_top_straps.tcl`` and break that rule along the
+whole 3,312 um of the buses. Release 1.3 mends it on release 1.2's final
+database (``flow/eco_north_buses.tcl``), which moves the facing edges 1.5 um
+apart each, recuts the arrays under both buses to seven rows, and ends the
+VSS straps and the VDD taps on the new edges. The other 2 um gaps face a
+run of 16 um at most and stay. TopMetal1, the tap pins and the outline keep
+their shapes. Below each VDD tap pin, the tap's TopMetal2 joins the VDD bus
+and now starts at the bus's new edge.
+
+We narrowed the facing edges because the VSS bus cannot move south without
+a change to TopMetal1. Below the VSS bus lie the 2 um gap to the VDD straps'
+ends and the 2.1 um (2039.72 to 2041.82 um) where each VDD strap drops to
+its underpass through a one-row TopVia2 array, down to the partitions'
+TopMetal1 keep-out 2.3 um above the core. A VSS bus further south would
+cover those arrays. Of the three ways to take the 3 um from the buses' widths, the
+even split gave the lowest drop on the worse rail (VSS) with the feed points
+at the taps: 0.888%, against 0.897% with all of it taken from the VDD bus
+and 0.916% with all of it from the VSS bus, in the comparison runs of
+runs/24.
 
 Static drop was not analysed yet. By hand, at 210 mA, each of the 33 VDD
 straps carries 6.4 mA over 2037 um of 16 um TopMetal2 (1.85 ohm), a drop of

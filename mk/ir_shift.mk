@@ -11,6 +11,9 @@ CELL_LIB_TYP      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 IR_SHIFT_RESULTS_rdc_pair   ?= $(call results_dir,rdc_pair)
 IR_SHIFT_RESULTS_annecy_rdc ?= $(call results_dir,annecy_rdc)
 
+# The top is fed where its sign-off configuration feeds it.
+IR_SHIFT_CONFIG_annecy_rdc ?= $(RELEASE_TOP_CONFIG)
+
 # The final stage writes its DEF, netlist and parasitics from its database.
 # A whole sign-off run's typical SPEF can stand in for its parasitics.
 IR_SHIFT_SPEF_rdc_pair   ?= $(IR_SHIFT_RESULTS_rdc_pair)/6_final.spef
@@ -50,7 +53,7 @@ ir-shift-pair:
 
 ir-shift-top:
 	$(call ir_shift_activity,annecy_rdc,$(IR_SHIFT_BUILD)/annecy_rdc,)
-	$(call ir_shift_drop,annecy_rdc,$(IR_SHIFT_BUILD)/annecy_rdc,$(IR_SHIFT_BUILD)/annecy_rdc/window.json,signoff/annecy_rdc.toml)
+	$(call ir_shift_drop,annecy_rdc,$(IR_SHIFT_BUILD)/annecy_rdc,$(IR_SHIFT_BUILD)/annecy_rdc/window.json,$(IR_SHIFT_CONFIG_annecy_rdc))
 
 # The check must fail on each bad case, and for the reason that the case
 # stands for. The cases run on the partition, which is quicker.

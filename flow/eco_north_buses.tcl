@@ -1,0 +1,179 @@
+# Release 1.2's final top with the north supply buses at 5 um apart, the
+# kit's recommended TopMetal2 spacing beside wide lines (TM2.bR). Only
+# TopMetal2 and TopVia2 shapes of the supply nets change: the buses' facing
+# edges move apart, the TopVia2 arrays under them lose the rows that no
+# longer fit, and the TopMetal2 shapes that ended on a moved edge end on the
+# new one.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set bus_spacing [expr {round($::env(BUS_SPACING) * $dbu)}]
+set vdd_share $::env(BUS_VDD_SHARE)
+set grid 10
+
+proc micron {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc on_grid {value} {
+  return [expr {int(floor(double($value) / $::grid)) * $::grid}]
+}
+
+proc layer_name {box} {
+  if {[$box isVia]} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+      return [[[$box getTechVia] getBottomLayer] getName]
+    }
+    return [[[$via getViaParams] getCutLayer] getName]
+  }
+  return [[$box getTechLayer] getName]
+}
+
+# BUSES
+# A bus is the supply net's TopMetal2 line above the core that spans more
+# than half its width.
+set buses {}
+foreach net_name {VDD VSS} {
+  set found {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [layer_name $box] ne "TopMetal2"} {
+        continue
+      }
+      if {[$box yMin] >= [$core yMax] && [$box dx] > [$core dx] / 2} {
+        lappend found [list $wire $box]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 920 "$net_name has [llength $found] TopMetal2 buses above the core, not one"
+  }
+  dict set buses $net_name [lindex $found 0]
+}
+
+lassign [dict get $buses VDD] vdd_wire vdd_bus
+lassign [dict get $buses VSS] vss_wire vss_bus
+if {[$vss_bus yMax] > [$vdd_bus yMin]} {
+  utl::error FLW 921 "the VSS bus is not below the VDD bus"
+}
+if {[$vss_bus xMin] != [$vdd_bus xMin] || [$vss_bus xMax] != [$vdd_bus xMax]} {
+  utl::error FLW 922 "the buses do not run over the same length"
+}
+set spacing [expr {[$vdd_bus yMin] - [$vss_bus yMax]}]
+utl::info FLW 923 "buses [micron [$vss_bus dy]] um (VSS) and [micron [$vdd_bus dy]] um (VDD) wide, [micron $spacing] um apart over [micron [$vdd_bus dx]] um"
+if {$spacing >= $bus_spacing} {
+  utl::error FLW 924 "the buses are already [micron $spacing] um apart"
+}
+
+# NEW FACING EDGES
+set widening [expr {$bus_spacing - $spacing}]
+set vdd_step [on_grid [expr {round($widening * $vdd_share)}]]
+set vss_step [expr {$widening - $vdd_step}]
+set edges [dict create \
+  VDD [list [$vdd_bus yMin] [expr {[$vdd_bus yMin] + $vdd_step}]] \
+  VSS [list [$vss_bus yMax] [expr {[$vss_bus yMax] - $vss_step}]]]
+utl::info FLW 925 "VDD bus narrowed by [micron $vdd_step] um, VSS bus by [micron $vss_step] um"
+
+# TOPVIA2 ARRAYS
+# The arrays under a bus keep their columns and centre in x, and get as many
+# rows as the narrowed bus holds with the same cut, pitch and enclosure.
+proc narrowed_via {via height} {
+  set block [ord::get_db_block]
+  set params [$via getViaParams]
+  set cut [$params getYCutSize]
+  set pitch [expr {$cut + [$params getYCutSpacing]}]
+  set enclosure [expr {max([$params getYTopEnclosure], [$params getYBottomEnclosure])}]
+  set rows [expr {max(1, ($height - 2 * $enclosure - $cut - 2 * $::grid) / $pitch + 1)}]
+  set name "[regsub {x[0-9]+$} [$via getName] {}]x$rows"
+  set narrowed [$block findVia $name]
+  if {$narrowed eq "NULL"} {
+    $params setNumCutRows $rows
+    set narrowed [odb::dbVia_create $block $name]
+    $narrowed setViaParams $params
+  }
+  return $narrowed
+}
+
+set changed {}
+foreach net_name {VDD VSS} {
+  lassign [dict get $buses $net_name] wire bus
+  lassign [dict get $edges $net_name] old_edge new_edge
+  set high [expr {$net_name eq "VDD" ? [$bus yMax] : $new_edge}]
+  set low [expr {$net_name eq "VDD" ? $new_edge : [$bus yMin]}]
+  set bus_box [list [$bus xMin] [$bus yMin] [$bus xMax] [$bus yMax]]
+  set arrays {}
+  set ends {}
+  foreach other [[$block findNet $net_name] getSWires] {
+    foreach box [$other getWires] {
+      if {[$box isVia] && [layer_name $box] eq "TopVia2" && [$box yMin] >= [lindex $bus_box 1] && [$box yMax] <= [lindex $bus_box 3]} {
+        lappend arrays [list $other $box]
+      }
+      if {$box eq $bus || [$box isVia] || [layer_name $box] ne "TopMetal2"} {
+        continue
+      }
+      if {($net_name eq "VDD" && [$box yMin] == $old_edge) || ($net_name eq "VSS" && [$box yMax] == $old_edge)} {
+        lappend ends [list $other $box]
+      }
+    }
+  }
+
+  # The bus
+  odb::dbSBox_destroy $bus
+  odb::dbSBox_create $wire [$tech findLayer TopMetal2] [lindex $bus_box 0] $low [lindex $bus_box 2] $high STRIPE
+
+  # Its arrays
+  set centre [on_grid [expr {($low + $high) / 2}]]
+  foreach array $arrays {
+    lassign $array other box
+    set old_name [[$box getBlockVia] getName]
+    set via [narrowed_via [$box getBlockVia] [expr {$high - $low}]]
+    lassign [$box getViaXY] x y
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $other $via $x $centre STRIPE
+    dict incr changed "$net_name $old_name to [$via getName]"
+  }
+
+  # Straps and taps that ended on the moved edge
+  foreach end $ends {
+    lassign $end other box
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbSBox_destroy $box
+    if {$net_name eq "VDD"} {
+      lset rect 1 $new_edge
+    } else {
+      lset rect 3 $new_edge
+    }
+    odb::dbSBox_create $other [$tech findLayer TopMetal2] {*}$rect STRIPE
+  }
+  utl::info FLW 926 "$net_name bus now [micron $low] to [micron $high] um, [llength $arrays] TopVia2 arrays, [llength $ends] TopMetal2 ends moved"
+}
+dict for {change count} $changed {
+  utl::info FLW 927 "$change: $count"
+}
+
+# CHECK
+# The buses must now be the asked spacing apart, with no TopMetal2 of
+# either net between them.
+set gap_low [lindex [dict get $edges VSS] 1]
+set gap_high [lindex [dict get $edges VDD] 1]
+if {$gap_high - $gap_low != $bus_spacing} {
+  utl::error FLW 928 "the buses are [micron [expr {$gap_high - $gap_low}]] um apart"
+}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[layer_name $box] in {TopMetal2 TopVia2} && [$box yMax] > $gap_low && [$box yMin] < $gap_high} {
+        utl::error FLW 929 "$net_name [layer_name $box] at [micron [$box xMin]] [micron [$box yMin]] lies between the buses"
+      }
+    }
+  }
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
