@@ -470,7 +470,7 @@ $(eval $(call scan_out_stage,modes_scan_out,$(MODES_HOLD_RESULTS),$(MODES_BUILD)
 BUSES_RESULTS := $(TOP_VARIANTS)/buses
 BUSES_BUILD   := annecy_rdc_buses
 BUS_SPACING   := 5.0
-BUS_VDD_SHARE := 0.5
+BUS_VDD_SHARE := 1.0
 
 .PHONY: top-buses
 top-buses: $(BUSES_RESULTS)/6_final.gds

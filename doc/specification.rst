@@ -2662,45 +2662,74 @@ placement.
      - VSS bus (y, um)
      - VDD bus (y, um)
      - between the buses
-     - TopVia2 arrays under each bus
+     - TopVia2 arrays under the VSS bus
+     - TopVia2 arrays under the VDD bus
    * - 1.0 to 1.2
      - 2043.82 to 2059.82, 16 um
      - 2061.82 to 2077.82, 16 um
      - 2 um
      - 33 of 4 x 8 cuts
+     - 33 of 4 x 8 cuts
    * - 1.3
-     - 2043.82 to 2058.32, 14.5 um
-     - 2063.32 to 2077.82, 14.5 um
+     - 2043.82 to 2059.82, 16 um
+     - 2064.82 to 2077.82, 13 um
      - 5 um
-     - 33 of 4 x 7 cuts
+     - 33 of 4 x 10 cuts, 2039.72 to 2059.82 um
+     - 28 of 4 x 6 cuts; 5 of 4 x 11 under the VDD taps
 
 The kit recommends 5 um of TopMetal2 space beside a line wider than 5 um
 over a parallel run of more than 50 um (TM2.bR). Releases 1.0 to 1.2 build
 the margin with ``flow/pdn_top_straps.tcl`` and break that rule along the
 whole 3,312 um of the buses. Release 1.3 mends it on release 1.2's final
-database (``flow/eco_north_buses.tcl``), which moves the facing edges 1.5 um
-apart each, recuts the arrays under both buses to seven rows, and ends the
-VSS straps and the VDD taps on the new edges. The other 2 um gaps face a
-run of 16 um at most and stay. TopMetal1, the tap pins and the outline keep
-their shapes. Below each VDD tap pin, the tap's TopMetal2 joins the VDD bus
-and now starts at the bus's new edge.
+database (``flow/eco_north_buses.tcl``). The VDD bus gives up 3 um on its
+south edge, and the VDD taps' TopMetal2 below their pins now ends on that
+edge. Every TopVia2 array under a bus is recut to the whole length that its
+TopMetal1 run and the net's TopMetal2 have in common: under the VSS bus that
+takes in the VSS straps' ends below it, and under the VDD bus at a tap the
+tap's TopMetal2 above it. The other 2 um gaps face a run of 16 um at most
+and stay. TopMetal1, the tap pins and the outline keep their shapes.
 
-We narrowed the facing edges because the VSS bus cannot move south without
-a change to TopMetal1. Below the VSS bus lie the 2 um gap to the VDD straps'
+We narrowed a facing edge because the VSS bus cannot move south without a
+change to TopMetal1. Below the VSS bus lie the 2 um gap to the VDD straps'
 ends and the 2.1 um (2039.72 to 2041.82 um) where each VDD strap drops to
 its underpass through a one-row TopVia2 array, down to the partitions'
 TopMetal1 keep-out 2.3 um above the core. A VSS bus further south would
-cover those arrays. Of the three ways to take the 3 um from the buses' widths, the
-even split gave the lowest drop on the worse rail (VSS) with the feed points
-at the taps: 0.888%, against 0.897% with all of it taken from the VDD bus
-and 0.916% with all of it from the VSS bus, in the comparison runs of
-runs/24.
+cover those arrays. Of the three ways to take the 3 um, taking it all from
+the VDD bus gave the lowest drop on the worse rail (VSS) in both workloads,
+with the feed points at the taps (runs/24): the VSS arrays gain two rows
+that way, and each row of the VSS arrays is worth about 0.05% of VSS drop.
 
-Static drop was not analysed yet. By hand, at 210 mA, each of the 33 VDD
-straps carries 6.4 mA over 2037 um of 16 um TopMetal2 (1.85 ohm), a drop of
-about 5.9 mV or 0.49% for a load spread along it. Each bus carries at most
-21 mA over the 330 um between a tap and the midpoint to the next (0.30 ohm),
-about 0.26%. These two leave 0.37% of the top's 1.12% for its lower layers.
+Static drop
+~~~~~~~~~~~
+
+Sign-off feeds each rail at its five tap pins, where the package meets the
+block, from release 1.3 on. Releases 1.0 to 1.2 fed it on the buses below
+the taps, which left out each VSS tap's path to its bus: the tap's 16 TopVia2
+cuts, about 30 um of 8 um TopMetal1 under the VDD bus, and the cuts of the
+bus's array above that underpass. At 48 mA a tap this path takes about
+14 mV, and it puts the VSS drop over the top's limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout and feed points
+     - functional workload, VDD / VSS
+     - shift workload, VDD / VSS
+   * - release 1.2, on the buses
+     - 0.863% / 0.610%
+     - 0.683% / 0.515%
+   * - release 1.2, at the taps
+     - 0.878% / 1.754%
+     - 0.704% / 1.349%
+   * - release 1.3, at the taps
+     - 0.934% / 1.694%
+     - 0.747% / 1.304%
+
+The VDD taps join their bus on TopMetal2 and see no such path. The VSS miss
+needs more TopMetal1 and TopVia2 between each VSS tap and its bus than the
+margin gives: a trial with each VSS tap's underpass widened to 16 um and its
+two arrays to eight columns still read 1.221% (runs/24). It stays open for
+the next base layout of the north edge.
 
 The drop limits are the 2% of the supply at 1.25 times the eight-track
 workload's power, measured at the workload's own power: 1.4% / 1.25 =

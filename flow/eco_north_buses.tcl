@@ -1,9 +1,8 @@
-# Release 1.2's final top with the north supply buses at 5 um apart, the
-# kit's recommended TopMetal2 spacing beside wide lines (TM2.bR). Only
-# TopMetal2 and TopVia2 shapes of the supply nets change: the buses' facing
-# edges move apart, the TopVia2 arrays under them lose the rows that no
-# longer fit, and the TopMetal2 shapes that ended on a moved edge end on the
-# new one.
+# Release 1.2's final top with the north supply buses 5 um apart, the kit's
+# recommended TopMetal2 spacing beside wide lines (TM2.bR). Only TopMetal2
+# and TopVia2 shapes of the supply nets change: the buses' facing edges move
+# apart, the TopMetal2 shapes that ended on a moved edge end on the new one,
+# and the TopVia2 arrays under the buses are recut.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
@@ -81,9 +80,13 @@ set edges [dict create \
 utl::info FLW 925 "VDD bus narrowed by [micron $vdd_step] um, VSS bus by [micron $vss_step] um"
 
 # TOPVIA2 ARRAYS
-# The arrays under a bus keep their columns and centre in x, and get as many
-# rows as the narrowed bus holds with the same cut, pitch and enclosure.
-proc narrowed_via {via height} {
+# An array under a bus keeps its columns and its place in x. In y it takes
+# the whole length that the net's TopMetal1 run below and its TopMetal2
+# above have in common around the bus, with the same cut, pitch and
+# enclosure. Under the VSS bus that length takes in the VSS strap's end
+# below the bus, and under the VDD bus the taps above it, so the arrays
+# there gain the rows that the narrower buses lose.
+proc array_via {via height} {
   set block [ord::get_db_block]
   set params [$via getViaParams]
   set cut [$params getYCutSize]
@@ -91,30 +94,62 @@ proc narrowed_via {via height} {
   set enclosure [expr {max([$params getYTopEnclosure], [$params getYBottomEnclosure])}]
   set rows [expr {max(1, ($height - 2 * $enclosure - $cut - 2 * $::grid) / $pitch + 1)}]
   set name "[regsub {x[0-9]+$} [$via getName] {}]x$rows"
-  set narrowed [$block findVia $name]
-  if {$narrowed eq "NULL"} {
+  set recut [$block findVia $name]
+  if {$recut eq "NULL"} {
     $params setNumCutRows $rows
-    set narrowed [odb::dbVia_create $block $name]
-    $narrowed setViaParams $params
+    set recut [odb::dbVia_create $block $name]
+    $recut setViaParams $params
   }
-  return $narrowed
+  return $recut
 }
 
-set changed {}
+# The y extent, around y, of the net's shapes on a layer that span x_low to
+# x_high, with touching shapes joined.
+proc column_extent {net layer_name x_low x_high y} {
+  set spans {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+        lappend spans [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set low $y
+  set high $y
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach span $spans {
+      lassign $span span_low span_high
+      if {$span_low <= $high && $span_high >= $low && ($span_low < $low || $span_high > $high)} {
+        set low [expr {min($low, $span_low)}]
+        set high [expr {max($high, $span_high)}]
+        set grown 1
+      }
+    }
+  }
+  return [list $low $high]
+}
+
+# BUSES AND THE SHAPES THAT END ON THEM
+set arrays {}
 foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
   lassign [dict get $buses $net_name] wire bus
   lassign [dict get $edges $net_name] old_edge new_edge
   set high [expr {$net_name eq "VDD" ? [$bus yMax] : $new_edge}]
   set low [expr {$net_name eq "VDD" ? $new_edge : [$bus yMin]}]
   set bus_box [list [$bus xMin] [$bus yMin] [$bus xMax] [$bus yMax]]
-  set arrays {}
   set ends {}
-  foreach other [[$block findNet $net_name] getSWires] {
+  foreach other [$net getSWires] {
     foreach box [$other getWires] {
       if {[$box isVia] && [layer_name $box] eq "TopVia2" && [$box yMin] >= [lindex $bus_box 1] && [$box yMax] <= [lindex $bus_box 3]} {
-        lappend arrays [list $other $box]
+        lappend arrays [list $net_name $other $box [expr {($low + $high) / 2}]]
       }
       if {$box eq $bus || [$box isVia] || [layer_name $box] ne "TopMetal2"} {
+        continue
+      }
+      if {$new_edge == $old_edge} {
         continue
       }
       if {($net_name eq "VDD" && [$box yMin] == $old_edge) || ($net_name eq "VSS" && [$box yMax] == $old_edge)} {
@@ -123,23 +158,9 @@ foreach net_name {VDD VSS} {
     }
   }
 
-  # The bus
   odb::dbSBox_destroy $bus
   odb::dbSBox_create $wire [$tech findLayer TopMetal2] [lindex $bus_box 0] $low [lindex $bus_box 2] $high STRIPE
 
-  # Its arrays
-  set centre [on_grid [expr {($low + $high) / 2}]]
-  foreach array $arrays {
-    lassign $array other box
-    set old_name [[$box getBlockVia] getName]
-    set via [narrowed_via [$box getBlockVia] [expr {$high - $low}]]
-    lassign [$box getViaXY] x y
-    odb::dbSBox_destroy $box
-    odb::dbSBox_create $other $via $x $centre STRIPE
-    dict incr changed "$net_name $old_name to [$via getName]"
-  }
-
-  # Straps and taps that ended on the moved edge
   foreach end $ends {
     lassign $end other box
     set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -151,7 +172,28 @@ foreach net_name {VDD VSS} {
     }
     odb::dbSBox_create $other [$tech findLayer TopMetal2] {*}$rect STRIPE
   }
-  utl::info FLW 926 "$net_name bus now [micron $low] to [micron $high] um, [llength $arrays] TopVia2 arrays, [llength $ends] TopMetal2 ends moved"
+  utl::info FLW 926 "$net_name bus now [micron $low] to [micron $high] um, [llength $ends] TopMetal2 ends moved"
+}
+
+# RECUT ARRAYS
+set changed {}
+foreach array $arrays {
+  lassign $array net_name wire box bus_centre
+  set net [$block findNet $net_name]
+  set via [$box getBlockVia]
+  set old_name [$via getName]
+  lassign [$box getViaXY] x y
+  set metal1 [column_extent $net TopMetal1 [$box xMin] [$box xMax] $bus_centre]
+  set metal2 [column_extent $net TopMetal2 [$box xMin] [$box xMax] $bus_centre]
+  set low [expr {max([lindex $metal1 0], [lindex $metal2 0], [$core yMax])}]
+  set high [expr {min([lindex $metal1 1], [lindex $metal2 1])}]
+  if {$high - $low < [$box dy] / 2} {
+    utl::error FLW 930 "$net_name array at [micron $x] [micron $y] would have [micron [expr {$high - $low}]] um of metal above and below"
+  }
+  set recut [array_via $via [expr {$high - $low}]]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $wire $recut $x [on_grid [expr {($low + $high) / 2}]] STRIPE
+  dict incr changed "$net_name $old_name to [$recut getName]"
 }
 dict for {change count} $changed {
   utl::info FLW 927 "$change: $count"
