@@ -616,11 +616,13 @@ the outline is tried again.
        kit's rule TM2.bR asks 5 um beside a line wider than 5 um over a
        parallel run of more than 50 um.
      - minor
-     - TM2.bR is one of the kit's recommended rules, which the sign-off
-       deck does not run, and the kept floorplan has the same 2 um. Open:
-       the next change to the north edge takes 5 um (3 um more height).
-     - sign-off DRC passes without the recommended rules (runs/20); no run
-       with them
+     - Closed in release 1.3: the VDD bus gives up 3 um on its south edge,
+       so the buses stand 5 um apart (``flow/eco_north_buses.tcl``,
+       runs/24).
+     - ``make recommended-rules`` on release 1.3's GDS: no marker of the
+       kit's deck nor of the own TM2.bR check, which finds the buses on
+       release 1.2's GDS (the kit's deck misses them, listed in
+       ``signoff/pending``)
    * - C40
      - In the west strip the 16 um TopMetal2 over the VDD strap and the one
        over the strip's own 4 um VSS strap, 12 um east, would overlap by
@@ -798,6 +800,125 @@ them:
        ECO's database, signed off by the new configuration, whose
        ``[frozen]`` table starts from release 1.1's final DEF.
      - whole sign-off of ``signoff/annecy_rdc_modes.toml``
+
+North supply buses at the recommended spacing (release 1.3)
+-----------------------------------------------------------
+
+A fresh review of the changed plan (the power grid section of the
+specification, with the buses narrowed 1.5 um each and recut to seven rows,
+as first written) worked the new spacings, enclosures, currents and drop
+budget through the kit's rules and the technology LEF. Its faults and what
+became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The drop budget left out the TopVia2 arrays and the VSS taps'
+       TopMetal1 underpasses. With 2.2 ohm a cut, a VSS tap's 42 mA through
+       its own array, its underpass and the bus array takes 0.6% or more,
+       and the VSS rail's budget then reaches 1.18% to 1.39% against
+       1.12%.
+     - serious
+     - Confirmed by sign-off's drop with the feed points at the taps:
+       VSS 1.754% on release 1.2 and 1.694% on release 1.3. Release 1.2's
+       feed points on the buses had left the path out. A TopMetal2 and
+       TopVia2 change cannot add cuts at the tap, whose TopMetal1 is 8 um
+       wide; a trial with 16 um underpasses and eight-column arrays read
+       1.221%. Open in ``signoff/pending``, for the next base layout.
+     - sign-off drop and ``make ir-shift`` with the tap feed points
+       (runs/24)
+   * - B2
+     - The bus's share of the budget still used 16 um, where a narrowed bus
+       has more resistance.
+     - minor
+     - The hand budget is replaced by the measured drop by layout and feed
+       points (specification, "Static drop").
+     - runs/24
+   * - B3
+     - The text said that the drop was not analysed, then quoted the
+       comparison runs, without saying which rail each figure was on.
+     - minor
+     - Rewritten with both rails of each run, in both workloads.
+     - runs/24
+   * - B4
+     - The VDD straps' drop arrays were placed in the 2.1 um below the VSS
+       bus, where the straps' TopMetal2 ends 2 um short of the bus, so the
+       reason given for not moving the VSS bus south did not hold as
+       written.
+     - minor
+     - Text corrected: the arrays lie at 2039.72 to 2041.82 um, under the
+       straps' ends and 2 um below the VSS bus, which still rules the move
+       out.
+     - specification, "Power grid"
+   * - B5
+     - The VDD taps' TopMetal2 changes, so it was unclear whether the tap
+       pins change for the integrator.
+     - minor
+     - The pins are the 16 x 8 um shapes at the edge, which stay; only the
+       TopMetal2 that joins each VDD tap to the bus below its pin ends on
+       the new edge. Sign-off's frozen check holds pins and pin order.
+     - frozen (runs/24); hand-off views against release 1.2's
+       (integration notes)
+
+The spacings, enclosures on the 5 nm grid, the arrays' rows and the
+current densities that the review worked had no fault. The plan then
+changed again before its whole run: the even split gave way to 3 um from
+the VDD bus, and the arrays under both buses to the whole length of their
+metal, after the drop comparison of runs/24. A second fresh review of that
+plan, with the measured drop in it, found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B6
+     - The VSS drop at the taps, 1.694%, is over the top's 1.12%, and at
+       1.25 times the power (2.12%) over the whole 2% of the supply even
+       with no drop in the partition. Releases 1.0 to 1.2 stated VSS 1.14%
+       lower, on feed points that skipped the tap path. The path takes
+       about 0.27 ohm and would have to stay under 0.13 ohm.
+     - serious
+     - Open as a miss of the requirement, with both figures in
+       ``signoff/pending``; the README and the integration notes state
+       that earlier releases' drop rested on the bus feed points. The next
+       base layout of the north edge needs a TopMetal2 path from each VSS
+       tap into its bus, for example through a break in the VDD bus with
+       VDD bridged on TopMetal1, which moves pins and cannot be an ECO.
+     - sign-off drop and ``make ir-shift`` (runs/24)
+   * - B7
+     - The plan gave each row of the VSS arrays about 0.05% of drop, where
+       release 1.2 to release 1.3 (two rows more, same bus) gained 0.060%
+       and 0.045%.
+     - minor
+     - Claim removed; the VSS bus's width and its arrays' rows are given
+       together as the reason for the split.
+     - runs/24
+   * - B8
+     - The VSS underpass was given as about 30 um under the VDD bus, where
+       it runs 20 um from the tap to the VSS bus; 30 um and more holds only
+       between the arrays' centres.
+     - minor
+     - Text corrected.
+     - specification, "Static drop"
+   * - B9
+     - "TopMetal2 over every TopMetal1 strap position" does not fit the 33
+       arrays a bus: the 4 um straps midway between the 8 um ones carry no
+       TopMetal2.
+     - minor
+     - Text corrected to the 8 um straps.
+     - specification, "Power grid"
 
 Findings for the next base layout
 ---------------------------------

@@ -2612,8 +2612,8 @@ Power grid
        each net midway between them
    * - TopMetal2
      - none
-     - vertical straps, 16 um, over every TopMetal1 strap position of the
-       die; the north buses and taps
+     - vertical straps, 16 um, over every 8 um TopMetal1 strap position of
+       the die; the north buses and taps
 
 The rails reach TopMetal1 through via stacks of at most four columns, so
 that Metal2 and Metal4 keep most of their tracks under each strap. In the
@@ -2696,8 +2696,8 @@ its underpass through a one-row TopVia2 array, down to the partitions'
 TopMetal1 keep-out 2.3 um above the core. A VSS bus further south would
 cover those arrays. Of the three ways to take the 3 um, taking it all from
 the VDD bus gave the lowest drop on the worse rail (VSS) in both workloads,
-with the feed points at the taps (runs/24): the VSS arrays gain two rows
-that way, and each row of the VSS arrays is worth about 0.05% of VSS drop.
+with the feed points at the taps (runs/24), since the VSS bus then keeps
+its width and its arrays gain two rows.
 
 Static drop
 ~~~~~~~~~~~
@@ -2705,9 +2705,10 @@ Static drop
 Sign-off feeds each rail at its five tap pins, where the package meets the
 block, from release 1.3 on. Releases 1.0 to 1.2 fed it on the buses below
 the taps, which left out each VSS tap's path to its bus: the tap's 16 TopVia2
-cuts, about 30 um of 8 um TopMetal1 under the VDD bus, and the cuts of the
-bus's array above that underpass. At 48 mA a tap this path takes about
-14 mV, and it puts the VSS drop over the top's limit.
+cuts, the 20 um of 8 um TopMetal1 from the tap to the VSS bus under the VDD
+bus, and the cuts of the bus's array above that underpass. At 48 mA a tap
+this path takes about 14 mV, and it puts the VSS drop over the top's limit,
+and at 1.25 times the power over the whole 2% of the supply as well.
 
 .. list-table::
    :header-rows: 1
