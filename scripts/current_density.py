@@ -2,6 +2,7 @@
 import argparse
 import collections
 import csv
+import math
 import re
 import sys
 import time
@@ -385,24 +386,34 @@ def wire_widths(segments, rects):
 
 
 def via_cuts(segments, vias, lower_reach, upper_reach):
-    """Cuts that each via segment stands for at least, and the cuts in its reach.
+    """Cuts that each via segment stands for, and the cuts in its reach.
 
     The solver keeps a via smaller than its node pitch whole, with both nodes
-    on the via's center. A larger via gets one connection per cut, and
-    connections whose nodes are moved together are merged, so a segment of
-    such a via stands for one cut at least and for the cuts in reach of both
-    its nodes at most."""
+    on the via's center. A larger via gets one connection per cut, and where
+    nodes are moved together their connections merge and add their cuts. So
+    each cut is given to the segment whose two nodes lie nearest to it, within
+    reach of both, and a segment stands for the cuts given to it, or for one
+    cut where it got none."""
     points = []
     for _, count, whole, center, centers in vias:
         points.extend([center + (count,)] if whole else [cut + (1,) for cut in centers])
     grid = grid_index(points, lambda point: point[:2] + point[:2])
-    cuts = []
-    for lower_x, lower_y, upper_x, upper_y in segments:
-        counts = [point[2] for point in near(grid, lower_x, lower_y, lower_reach)
-                  if abs(point[0] - lower_x) <= lower_reach and abs(point[1] - lower_y) <= lower_reach
-                  and abs(point[0] - upper_x) <= upper_reach and abs(point[1] - upper_y) <= upper_reach]
-        cuts.append((min(counts), sum(counts)) if counts else (None, 0))
-    return cuts
+    given = [0] * len(segments)
+    in_reach = [0] * len(segments)
+    owner = {}
+    for index, (lower_x, lower_y, upper_x, upper_y) in enumerate(segments):
+        for point in near(grid, lower_x, lower_y, lower_reach):
+            if (abs(point[0] - lower_x) <= lower_reach and abs(point[1] - lower_y) <= lower_reach
+                    and abs(point[0] - upper_x) <= upper_reach and abs(point[1] - upper_y) <= upper_reach):
+                in_reach[index] += point[2]
+                distance = (math.hypot(point[0] - lower_x, point[1] - lower_y)
+                            + math.hypot(point[0] - upper_x, point[1] - upper_y))
+                key = id(point)
+                if key not in owner or distance < owner[key][0]:
+                    owner[key] = (distance, index, point[2])
+    for _, index, count in owner.values():
+        given[index] += count
+    return [(max(1, count), reach) if reach else (None, 0) for count, reach in zip(given, in_reach)]
 
 
 # CHECK
@@ -494,7 +505,7 @@ def place(entry, unit):
     elif unit == "um":
         size = f"{size:g} um"
     else:
-        size = f"{size} of {most} cuts in reach"
+        size = f"{size} cuts given, {most} in reach"
     return (f"{density:.3f}", f"({segment[1]:.2f}, {segment[2]:.2f})", f"({segment[4]:.2f}, {segment[5]:.2f})", size)
 
 
@@ -503,7 +514,7 @@ def report(results, region, sources, seconds):
     lines += [f"{name}: {path}" for name, path in sources]
     lines += ["", "Densities are mA per um of width, or mA per cut, against the DCCURRENTDENSITY AVERAGE of the",
               "technology LEF. A wire segment takes the narrower side of the widest supply shape that holds",
-              "both ends, a via segment the cuts it stands for at least. Unmatched segments below TopMetal1",
+              "both ends, a via segment the cuts nearest to its two nodes. Unmatched segments below TopMetal1",
               "and outside the region are judged at the minimum width of their layer, or at one cut.", ""]
     header = ("net", "layer", "segments", "matched", "min rule", "unmatched", "over", "limit", "worst",
               "node 0", "node 1", "size")
