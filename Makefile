@@ -700,6 +700,17 @@ PICTURE_DEF_annecy_rdc   := $(PICTURE_BUILD)/$(RELEASE_TOP_BUILD)/final.def
 PICTURE_LEFS_annecy_rdc  := $(CELL_LEF) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) \
                             $(PICTURE_BUILD)/flow/rdc_pair/abstract/rdc_pair.lef
 
+# The north edge around the first taps, TopMetal1, TopVia2 and TopMetal2
+# only, in release 1.2's and release 1.3's GDS.
+NORTH_EDGE_BOX := 300 2030 460 2088
+
+.PHONY: north-pictures
+north-pictures:
+	$(KLAYOUT_PYTHON) scripts/north_edge_picture.py $(PICTURE_BUILD)/$(MODES_BUILD)/final.gds \
+	  doc/img/north_edge_1_2.png --box $(NORTH_EDGE_BOX) --width 800
+	$(KLAYOUT_PYTHON) scripts/north_edge_picture.py $(PICTURE_BUILD)/$(BUSES_BUILD)/final.gds \
+	  doc/img/north_edge_1_3.png --box $(NORTH_EDGE_BOX) --width 800
+
 .PHONY: pictures
 pictures:
 	$(foreach level,rdc_pair annecy_rdc,QT_QPA_PLATFORM=offscreen $(PYTHON) flow/unit_picture.py $(level) \

@@ -20,7 +20,10 @@ and memory BIST"). The figures that it moved are listed under "Release
 lays the top's cells out again from release 1.0's placement, with its hold
 repaired in the signed-off modes, and keeps the pins, the outline and the
 partition. The figures that it moved are listed under "Release 1.2", from
-the release 1.2 run (``runs/23_hold_by_mode.rst``).
+the release 1.2 run (``runs/23_hold_by_mode.rst``). Release 1.3 changes
+only the top's north supply buses and their TopVia2 arrays, and moves the
+drop analysis's feed points to the taps; see "Release 1.3" and the run
+record ``runs/24_north_buses.rst``.
 
 Views
 -----
@@ -221,14 +224,17 @@ chip feeds it only through the ten taps on the north edge.
      - 382.80, 987.60, 1693.20, 2398.80, 3003.60
      - as ``VDD``
 
-Inside the edge, each tap drops onto a 16 um TopMetal2 bus along the north
-edge, VDD centred 18 um and VSS 36 um below the edge, and the
-vertical TopMetal2 straps of the block's grid run into them. The chip's
-grid must meet all ten taps from the north, each with a TopMetal2 connection
-at least as wide as the tap, so that the current divides as in the IR
-analysis below, which puts the sources at the buses below the taps. A tap
-left open raises the drop of its neighbours' straps, and the analysis does
-not cover that.
+Inside the edge, each VDD tap joins a TopMetal2 bus along the north edge
+(13 um wide from release 1.3, 16 um before), and each VSS tap reaches a
+16 um TopMetal2 bus 5 um further south (2 um before release 1.3) through a
+TopMetal1 underpass below the VDD bus. The vertical TopMetal2 straps of the
+block's grid run into the buses. The chip's grid must meet all ten taps
+from the north, each with a TopMetal2 connection at least as wide as the
+tap, so that the current divides as in the IR analysis below. From release
+1.3 that analysis puts the sources at the taps; releases 1.0 to 1.2 put
+them on the buses below the taps, which left out the VSS taps' underpasses.
+A tap left open raises the drop of its neighbours' straps, and the analysis
+does not cover that.
 
 IR drop and power
 ~~~~~~~~~~~~~~~~~
@@ -256,6 +262,16 @@ bumps to the taps is outside these figures and adds to them.
      - 0.670% (8.04 mV on VDD)
      - 0.139% (1.67 mV on VSS)
      - own checks (``make ir-shift``), run 14
+   * - eight-track read, release 1.3, fed at the taps
+     - 287.0 mW
+     - VDD 0.934%, VSS 1.694% (20.3 mV), over the limit
+     - 0.25% (3.00 mV)
+     - sign-off, run 24
+   * - 50 MHz shift, release 1.3, fed at the taps
+     - 244.0 mW, of which 51.0 mW in each partition
+     - VDD 0.747%, VSS 1.304% (15.6 mV), over the limit
+     - 0.139% (1.67 mV on VSS)
+     - own checks (``make ir-shift``), run 24
 
 Shift draws nearly as much as function because every flop toggles, so the
 stagger below spreads it over five edges.
@@ -625,3 +641,55 @@ the budgets of the specification. The figures that moved, from the release
 
 The Liberty views keep 888 port arcs. Every other figure in these notes
 is unchanged in release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 moves the top's two north supply buses 5 um apart, the kit's
+recommended TopMetal2 spacing beside wide lines, by a change of TopMetal2
+and TopVia2 only on release 1.2's final layout. The VDD bus is now 13 um
+wide (y 2064.82 to 2077.82 um) and the VSS bus stays 16 um (y 2043.82 to
+2059.82 um). Cells, signal wires, partitions, pins, pin order, outline and
+timing are release 1.2's.
+
+For the integrator, only the top's GDS changes in content: its TopMetal2
+and TopVia2 shapes along the north edge. The hand-off views of the release
+1.3 run, compared with those of the release 1.2 run (``runs/24``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.2
+   * - LEF of both levels (pins, obstructions, size)
+     - equal byte for byte
+   * - Liberty of both levels, three corners
+     - equal byte for byte
+   * - netlists with and without supplies, both levels
+     - equal byte for byte
+   * - SDC of the four modes, both levels
+     - equal byte for byte
+   * - SPEF of both levels, two corners
+     - equal but for the ``*DATE`` line
+   * - partition GDS
+     - equal but for the time stamps of its library and structures
+   * - top GDS
+     - TopMetal2 and TopVia2 of the north buses; TopMetal1 and TopVia1
+       equal (``make metal-only-check``)
+
+The top's LEF abstract covers TopMetal2 over the whole block, as before, so
+its obstructions did not change with the buses.
+
+The drop analysis now feeds each rail at its five tap pins. There the VSS
+drop of the top is over its share of the 2%: 1.694% in the functional
+workload and 1.304% in the shift workload against 1.12% (table above),
+because each VSS tap reaches its bus through 16 TopVia2 cuts and an 8 um
+TopMetal1 underpass below the VDD bus. Release 1.2's layout, fed the same
+way, reads 1.754% and 1.349%; the 0.61% and 0.515% given for releases 1.0
+to 1.2 rested on feed points on the buses below the taps and left that
+path out. The chip's own drop from its bumps to the taps adds to these
+figures. The miss is open (``signoff/pending``) for the next base layout of
+the north edge. Current densities stay within the technology LEF's limits
+(``make current-density``): the worst are 6.369 mA/um on a VSS tap's
+TopMetal1 underpass (limit 15) and 3.241 mA a cut on TopVia2 (limit 10).
+

@@ -250,3 +250,16 @@ yet.
      - top hold cells 217 (3,226 um2, 0.83%) against 810; cell area
        388,577 um2; release 1.0's and 1.1's final DEFs rebuilt with run
        22's MD5 sums
+   * - `24 <24_north_buses.rst>`_
+     - ``annecy_rdc``
+     - release 1.3: the north supply buses 5 um apart as a metal-only ECO on
+       release 1.2's final top, three splits of the 3 um compared by drop;
+       clean checkout to GDS, whole sign-off of the partition and the new
+       top with record, own checks, bus checks, release run of the new top
+     - partition +0.415, top +0.548
+     - 0
+     - partition +0.099, top +0.017
+     - unchanged (no signal net rerouted)
+     - 0
+     - 0 cells changed, VDD and VSS rerouted; top VSS drop 1.694% fed at
+       the taps (open); releases 1.0 to 1.2 rebuilt with run 23's MD5 sums

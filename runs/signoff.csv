@@ -13,6 +13,20 @@ annecy_rdc,setup_slack_ns,0.240352
 annecy_rdc,synth_cells,15667
 annecy_rdc,timed_endpoints,34840
 annecy_rdc,wire_length_um,2.38342e+06
+annecy_rdc-buses,bench_throughput_msps,1200.1
+annecy_rdc-buses,cell_area_um2,388577
+annecy_rdc-buses,core_area_um2,6.71135e+06
+annecy_rdc-buses,die_area_um2,6.95795e+06
+annecy_rdc-buses,excepted_endpoints,3528
+annecy_rdc-buses,exceptions,17
+annecy_rdc-buses,hold_slack_ns,0.017263
+annecy_rdc-buses,max_delays_ns,6.666
+annecy_rdc-buses,period_ns,6.666
+annecy_rdc-buses,power_mw,287.035
+annecy_rdc-buses,setup_slack_ns,0.548473
+annecy_rdc-buses,synth_cells,15667
+annecy_rdc-buses,timed_endpoints,34800
+annecy_rdc-buses,wire_length_um,2.35393e+06
 annecy_rdc-modes,bench_throughput_msps,1200.1
 annecy_rdc-modes,cell_area_um2,388577
 annecy_rdc-modes,core_area_um2,6.71135e+06
