@@ -419,7 +419,9 @@ CI trial: ``make ci-flow NUM_CORES=4`` on a clean clone of commit 96e88bc
 with an empty build folder passed in 1,657 s, the top taken through the bus
 change. That commit's stage split the 3 um evenly; the later commits
 changed the split and the arrays, not the stage's work, which takes under a
-minute with its GDS.
+minute with its GDS. A whole ``.ci/run`` on a clean clone of commit eb1851c,
+with an empty ``HOME``, then passed all five steps in 55 min, the flow's
+in 1,848 s.
 
 What was not run
 ----------------
