@@ -467,21 +467,27 @@ $(eval $(call scan_out_stage,modes_scan_out,$(MODES_HOLD_RESULTS),$(MODES_BUILD)
 # apart to the kit's recommended TopMetal2 spacing, a TopMetal2 and TopVia2
 # change only (flow/eco_north_buses.tcl). BUS_VDD_SHARE is the part of the
 # added spacing taken from the VDD bus's width, the rest from the VSS bus's.
+# BUS_VSS_PATHS names the VSS taps, counted from the west from 0, that run on
+# TopMetal2 into the VSS bus through breaks in the VDD bus; the others keep
+# their TopMetal1 underpass alone. The set gave the lowest drop on the worse
+# rail at full power (specification, "Static drop").
 BUSES_RESULTS := $(TOP_VARIANTS)/buses
 BUSES_BUILD   := annecy_rdc_buses
 BUS_SPACING   := 5.0
 BUS_VDD_SHARE := 1.0
+BUS_VSS_PATHS := 0 2 3
 
 .PHONY: top-buses
 top-buses: $(BUSES_RESULTS)/6_final.gds
 
 $(BUSES_RESULTS)/6_1_fill.odb: $(TOP_VARIANTS)/modes_scan_out/6_final.gds \
-    $(call stamp,annecy_rdc_buses,flow/eco_north_buses.tcl,$(BUS_SPACING) $(BUS_VDD_SHARE))
+    $(call stamp,annecy_rdc_buses,flow/eco_north_buses.tcl,$(BUS_SPACING) $(BUS_VDD_SHARE) $(BUS_VSS_PATHS))
 	mkdir -p $(BUSES_RESULTS)
 	cp $(TOP_VARIANTS)/modes_scan_out/6_final.odb $(BUSES_RESULTS)/6_eco_start.odb
 	cp $(TOP_VARIANTS)/modes_scan_out/6_1_fill.sdc $(BUSES_RESULTS)/6_eco_start.sdc
 	$(call stage,annecy_rdc,buses,run FLOW_VARIANT=buses RUN_SCRIPT=$(FLOW_DIR)/eco_north_buses.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_buses BUS_SPACING=$(BUS_SPACING) BUS_VDD_SHARE=$(BUS_VDD_SHARE))
+	  RUN_LOG_NAME_STEM=6_eco_buses BUS_SPACING=$(BUS_SPACING) BUS_VDD_SHARE=$(BUS_VDD_SHARE) \
+	  BUS_VSS_PATHS='$(BUS_VSS_PATHS)')
 	test -f $@
 
 $(BUSES_RESULTS)/6_final.gds: $(BUSES_RESULTS)/6_1_fill.odb $(pair_RESULTS)/6_final.gds

@@ -172,7 +172,9 @@ max = 2
 # Five feed points per rail, one in each tap pin at the north edge, where
 # the package meets the block, for the die of 3332.64 x 2087.82 um that the
 # floorplan gives. The taps are 8 um tall, so the points lie 4 um below the
-# edge. A VSS tap reaches its bus through a TopMetal1 underpass.
+# edge. VSS taps 0, 2 and 3 (from the west) run into their bus on TopMetal2
+# through breaks in the VDD bus; taps 1 and 4 reach it through a TopMetal1
+# underpass.
 [power]
 sources.VDD = [["TopMetal2", 332.40, 2083.82], ["TopMetal2", 937.20, 2083.82], ["TopMetal2", 1642.80, 2083.82], ["TopMetal2", 2348.40, 2083.82], ["TopMetal2", 2953.20, 2083.82]]
 sources.VSS = [["TopMetal2", 382.80, 2083.82], ["TopMetal2", 987.60, 2083.82], ["TopMetal2", 1693.20, 2083.82], ["TopMetal2", 2398.80, 2083.82], ["TopMetal2", 3003.60, 2083.82]]
