@@ -707,8 +707,10 @@ PICTURE_LEFS_annecy_rdc  := $(CELL_LEF) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS
                             $(PICTURE_BUILD)/flow/rdc_pair/abstract/rdc_pair.lef
 
 # The north edge around the first taps, TopMetal1, TopVia2 and TopMetal2
-# only, in release 1.2's and release 1.3's GDS.
-NORTH_EDGE_BOX := 300 2030 460 2088
+# only, in release 1.2's and release 1.3's GDS, and in release 1.3's around
+# the second taps, whose VSS tap keeps its underpass.
+NORTH_EDGE_BOX        := 300 2030 460 2088
+NORTH_EDGE_SECOND_BOX := 905 2030 1065 2088
 
 .PHONY: north-pictures
 north-pictures:
@@ -716,6 +718,8 @@ north-pictures:
 	  doc/img/north_edge_1_2.png --box $(NORTH_EDGE_BOX) --width 800
 	$(KLAYOUT_PYTHON) scripts/north_edge_picture.py $(PICTURE_BUILD)/$(BUSES_BUILD)/final.gds \
 	  doc/img/north_edge_1_3.png --box $(NORTH_EDGE_BOX) --width 800
+	$(KLAYOUT_PYTHON) scripts/north_edge_picture.py $(PICTURE_BUILD)/$(BUSES_BUILD)/final.gds \
+	  doc/img/north_edge_1_3_underpass.png --box $(NORTH_EDGE_SECOND_BOX) --width 800
 
 .PHONY: pictures
 pictures:
