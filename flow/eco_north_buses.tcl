@@ -292,11 +292,13 @@ utl::info FLW 934 "[llength $breaks] of [llength $vss_taps] VSS taps run on TopM
 # VDD BUS INTO THE TAP ROW
 # Each piece of the VDD bus carries current along the edge from its own taps
 # alone, so the bus grows north into the row of taps, which holds nothing but
-# the taps: up to the TopMetal2 spacing below the die's edge, which only the
-# tap pins reach, and the bus spacing clear of every VSS tap. Each span is
-# drawn from the bus's south edge and overlaps it, so that the drop solver's
-# segments lie in one shape.
-set edge_low [expr {[$die yMax] - [[$tech findLayer TopMetal2] getSpacing]}]
+# the taps, and keeps the bus spacing clear of every VSS tap. Only the tap
+# pins reach the die's edge: the bus stops the bus spacing less the
+# TopMetal2 spacing below it, so that a wide line outside the block that
+# keeps the TopMetal2 spacing off the edge stands the bus spacing from the
+# bus. Each span is drawn from the bus's south edge and overlaps it, so that
+# the drop solver's segments lie in one shape.
+set edge_low [expr {[$die yMax] - ($bus_spacing - [[$tech findLayer TopMetal2] getSpacing])}]
 set spans {}
 set span_low [lindex $vdd_bus_rect 0]
 foreach tap $vss_taps {
