@@ -827,13 +827,15 @@ became of them:
        1.12%.
      - serious
      - Confirmed by sign-off's drop with the feed points at the taps:
-       VSS 1.754% on release 1.2 and 1.694% on release 1.3. Release 1.2's
-       feed points on the buses had left the path out. A TopMetal2 and
-       TopVia2 change cannot add cuts at the tap, whose TopMetal1 is 8 um
-       wide; a trial with 16 um underpasses and eight-column arrays read
-       1.221%. Open in ``signoff/pending``, for the next base layout.
-     - sign-off drop and ``make ir-shift`` with the tap feed points
-       (runs/24)
+       VSS 1.754% on release 1.2 and 1.694% on release 1.3 as first built.
+       Release 1.2's feed points on the buses had left the path out. More
+       TopVia2 cuts cannot mend it (a trial with 16 um underpasses and
+       eight-column arrays read 1.221%). Closed by TopMetal2 paths from VSS
+       taps 0, 2 and 3 into the VSS bus through breaks in the VDD bus, with
+       the VDD bus widened into the row of taps: 0.980% / 0.962% at full power and
+       0.797% / 0.895% in shift, VDD / VSS, against 1.12%.
+     - release run of runs/25: sign-off drop and ``make ir-shift`` with the
+       tap feed points
    * - B2
      - The bus's share of the budget still used 16 um, where a narrowed bus
        has more resistance.
@@ -890,13 +892,14 @@ plan, with the measured drop in it, found:
        lower, on feed points that skipped the tap path. The path takes
        about 0.27 ohm and would have to stay under 0.13 ohm.
      - serious
-     - Open as a miss of the requirement, with both figures in
-       ``signoff/pending``; the README and the integration notes state
-       that earlier releases' drop rested on the bus feed points. The next
-       base layout of the north edge needs a TopMetal2 path from each VSS
-       tap into its bus, for example through a break in the VDD bus with
-       VDD bridged on TopMetal1, which moves pins and cannot be an ECO.
-     - sign-off drop and ``make ir-shift`` (runs/24)
+     - The README and the integration notes state that earlier releases'
+       drop rested on the bus feed points. Closed within the ECO's bounds:
+       a TopMetal2 path from a VSS tap must break the VDD bus, which VDD
+       cannot bridge, so breaks are made only where each piece of the VDD
+       bus keeps a tap, at the taps that gave the lowest worse-rail drop
+       (0, 2 and 3), and the VDD bus takes the free row of taps. Drop
+       0.980% / 0.962% at full power and 0.797% / 0.895% in shift, VDD / VSS.
+     - release run of runs/25
    * - B7
      - The plan gave each row of the VSS arrays about 0.05% of drop, where
        release 1.2 to release 1.3 (two rows more, same bus) gained 0.060%
@@ -919,6 +922,84 @@ plan, with the measured drop in it, found:
      - minor
      - Text corrected to the 8 um straps.
      - specification, "Power grid"
+
+VSS taps on TopMetal2 (release 1.3)
+-----------------------------------
+
+A fresh review of the changed plan (the power grid and static drop sections
+of the specification with VSS taps 0, 2 and 3 running on TopMetal2 through
+breaks in the VDD bus and the VDD bus widened to 2085.82 um, as first
+written, given the tap and strap positions) worked the new spacings,
+widths, enclosures, TopMetal2 density, currents and drop through the kit's
+rules and the technology LEF. It ran no tool. Its faults and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Tap sets 0, 2, 3 and 0, 1, 3 gave the same four drop figures to
+       0.0001%, which two different networks should not; so one trial
+       might not have built the set it names, and the kept set's figures
+       are unproven.
+     - serious
+     - Checked: the two trial DEFs hold breaks at 369.8 to 395.8,
+       1680.2 to 1706.2 and 2385.8 to 2411.8 um, and at 369.8 to 395.8,
+       974.6 to 1000.6 and 2385.8 to 2411.8 um, as named. Every reported
+       node agrees to 1 uV, and two single-tap trials (a path at tap 1 only
+       and at tap 2 only) agree too: their currents are mirror images,
+       116.4 mA on the TopMetal2 path and 24.9 mA in the other tap's
+       underpass either way, since taps 1 and 2 lie 352.8 um either side of
+       x = 1340.4 um over the uppermost partition. The stage logs each
+       break it makes (``FLW-0939``), and the released figures come from
+       the release run, not from the trial.
+     - runs/25, trial layouts and the release run
+   * - T2
+     - The static drop table gave no figure for release 1.3 itself, only
+       "see runs/25".
+     - minor
+     - Filled from the release run.
+     - specification, "Static drop"
+   * - T3
+     - The trial row with all five taps breaks the VDD bus at tap 4, which
+       the text says the stage refuses; straps at 3054 to 3255.6 um then
+       have no VDD tap on their piece.
+     - minor
+     - The text says that row was built with the refusal switched off for
+       the trial, to measure it (VDD 1.320%).
+     - specification, "Static drop"; runs/25
+   * - T4
+     - 0.26 ohm at 48 mA gives 12.4 mV, not the 14 mV the text gave.
+     - minor
+     - Text gives about 12 mV at the average 48 mA, and the measured
+       13.7 mV between the two feed points of release 1.2's layout.
+     - specification, "Static drop"
+   * - T5
+     - The widened VDD bus reached 2085.82 um, 2 um from the die's edge,
+       so a wide chip-level TopMetal2 line along the edge, kept 2 um
+       outside it, would stand 4 um from a 21 um line over more than
+       50 um, under TM2.bR.
+     - minor
+     - The bus stops 3 um below the edge (2084.82 um, 20 um wide); the
+       arrays keep their 10 rows. Only the tap pins come nearer the edge.
+     - flow/eco_north_buses.tcl; release run of runs/25
+   * - T6
+     - Every strap continues on TopMetal1 up to the die's edge, 28 of the
+       VSS ones and 28 of the VDD ones at columns without a tap, so metal
+       other than the pins reaches the edge on TopMetal1.
+     - minor
+     - The ECO leaves TopMetal1 as it is, by its bounds. The top's LEF
+       abstract obstructs TopMetal1 over the whole block, and the
+       integration notes ask for the TopMetal1 spacing (1.64 um) outside
+       the edge. Open for the next base layout: end the stubs without a
+       tap 1.64 um inside the edge.
+     - ``doc/integration.rst``, "Release 1.3"
 
 Findings for the next base layout
 ---------------------------------

@@ -21,9 +21,10 @@ lays the top's cells out again from release 1.0's placement, with its hold
 repaired in the signed-off modes, and keeps the pins, the outline and the
 partition. The figures that it moved are listed under "Release 1.2", from
 the release 1.2 run (``runs/23_hold_by_mode.rst``). Release 1.3 changes
-only the top's north supply buses and their TopVia2 arrays, and moves the
-drop analysis's feed points to the taps; see "Release 1.3" and the run
-record ``runs/24_north_buses.rst``.
+only the top's north supply buses, the VSS taps' paths to their bus and
+their TopVia2 arrays, and moves the drop analysis's feed points to the
+taps; see "Release 1.3" and the run records ``runs/24_north_buses.rst``
+and ``runs/25_vss_tap_paths.rst``.
 
 Views
 -----
@@ -224,12 +225,16 @@ chip feeds it only through the ten taps on the north edge.
      - 382.80, 987.60, 1693.20, 2398.80, 3003.60
      - as ``VDD``
 
-Inside the edge, each VDD tap joins a TopMetal2 bus along the north edge
-(13 um wide from release 1.3, 16 um before), and each VSS tap reaches a
-16 um TopMetal2 bus 5 um further south (2 um before release 1.3) through a
-TopMetal1 underpass below the VDD bus. The vertical TopMetal2 straps of the
-block's grid run into the buses. The chip's grid must meet all ten taps
-from the north, each with a TopMetal2 connection at least as wide as the
+Inside the edge, each VDD tap joins a TopMetal2 bus along the north edge,
+and each VSS tap reaches a 16 um TopMetal2 bus 5 um further south (2 um
+before release 1.3). Up to release 1.2 the VDD bus was one 16 um line and
+every VSS tap reached its bus through a TopMetal1 underpass below it. From
+release 1.3, VSS taps 0, 2 and 3 (counted from the west) run on TopMetal2
+straight into the VSS bus through 26 um breaks in the VDD bus, taps 1 and 4
+keep their underpass, and the VDD bus, in four pieces, is 20 um wide
+(13 um beside and under VSS taps 1 and 4) and stops 3 um below the edge.
+The vertical TopMetal2 straps of the block's grid run into the buses.
+The chip's grid must meet all ten taps from the north, each with a TopMetal2 connection at least as wide as the
 tap, so that the current divides as in the IR analysis below. From release
 1.3 that analysis puts the sources at the taps; releases 1.0 to 1.2 put
 them on the buses below the taps, which left out the VSS taps' underpasses.
@@ -262,16 +267,26 @@ bumps to the taps is outside these figures and adds to them.
      - 0.670% (8.04 mV on VDD)
      - 0.139% (1.67 mV on VSS)
      - own checks (``make ir-shift``), run 14
-   * - eight-track read, release 1.3, fed at the taps
+   * - eight-track read, release 1.3 as first built, fed at the taps
      - 287.0 mW
      - VDD 0.934%, VSS 1.694% (20.3 mV), over the limit
      - 0.25% (3.00 mV)
      - sign-off, run 24
-   * - 50 MHz shift, release 1.3, fed at the taps
+   * - 50 MHz shift, release 1.3 as first built, fed at the taps
      - 244.0 mW, of which 51.0 mW in each partition
      - VDD 0.747%, VSS 1.304% (15.6 mV), over the limit
      - 0.139% (1.67 mV on VSS)
      - own checks (``make ir-shift``), run 24
+   * - eight-track read, release 1.3, fed at the taps
+     - 287.0 mW
+     - VDD 0.980% (11.8 mV), VSS 0.962% (11.5 mV)
+     - 0.25% (3.00 mV)
+     - sign-off, run 25
+   * - 50 MHz shift, release 1.3, fed at the taps
+     - 244.0 mW, of which 51.0 mW in each partition
+     - VDD 0.797% (9.57 mV), VSS 0.895% (10.74 mV)
+     - 0.139% (1.67 mV on VSS)
+     - own checks (``make ir-shift``), run 25
 
 Shift draws nearly as much as function because every flop toggles, so the
 stagger below spreads it over five edges.
@@ -281,7 +296,8 @@ over the die, from dark blue (none) to red (the level's limit); the bar
 under each map is that scale. The top's map shows its own cells, and the
 partitions, whose drop the partition's maps give, stay white. ``make
 ir-maps`` draws them and writes the table of the worst logic cells of each
-net from the release run.
+net from the release run: the top's from release 1.3's, fed at the taps
+(run 25), the partition's from its sign-off in that run.
 
 .. list-table::
 
@@ -289,8 +305,8 @@ net from the release run.
           :width: 300
      - .. image:: img/ir_annecy_rdc_shift.png
           :width: 300
-   * - top, functional workload (peak 0.863%)
-     - top, 50 MHz shift (peak 0.670%)
+   * - top, functional workload (peak 0.980%)
+     - top, 50 MHz shift (peak 0.895%)
    * - .. image:: img/ir_rdc_pair_func.png
           :width: 300
      - .. image:: img/ir_rdc_pair_shift.png
@@ -298,9 +314,10 @@ net from the release run.
    * - partition, functional workload (peak 0.250%)
      - partition, 50 MHz shift (peak 0.139%)
 
-The top's worst VDD drop lies at the south edge below the column, in the
-deskew SRAMs' clock tap buffers, which are furthest from the north taps;
-the worst VSS drop lies at the north end of the column.
+The top's worst VDD drop lies at the south edge, in the deskew SRAMs'
+clock tap buffers, which are furthest from the north taps; the worst VSS
+drop lies at the north end of the column, beside VSS tap 4, which keeps its
+TopMetal1 underpass.
 
 .. include:: ir_worst.inc
 
@@ -646,15 +663,30 @@ Release 1.3
 -----------
 
 Release 1.3 moves the top's two north supply buses 5 um apart, the kit's
-recommended TopMetal2 spacing beside wide lines, by a change of TopMetal2
-and TopVia2 only on release 1.2's final layout. The VDD bus is now 13 um
-wide (y 2064.82 to 2077.82 um) and the VSS bus stays 16 um (y 2043.82 to
-2059.82 um). Cells, signal wires, partitions, pins, pin order, outline and
-timing are release 1.2's.
+recommended TopMetal2 spacing beside wide lines, and gives three VSS taps a
+TopMetal2 path to their bus, by a change of TopMetal2 and TopVia2 only on
+release 1.2's final layout. The VSS bus stays 16 um (y 2043.82 to
+2059.82 um). The VDD bus starts 5 um above it (y 2064.82 um), runs up to
+2084.82 um, 3 um below the edge, and keeps 5 um clear of every VSS tap; it
+is broken at VSS taps 0, 2 and 3, whose TopMetal2 runs through the breaks
+into the VSS bus. Cells, signal wires, partitions, pins, pin order, outline
+and timing are release 1.2's.
 
-For the integrator, only the top's GDS changes in content: its TopMetal2
-and TopVia2 shapes along the north edge. The hand-off views of the release
-1.3 run, compared with those of the release 1.2 run (``runs/24``):
+For the integrator:
+
+- Only the top's GDS changes in content: its TopMetal2 and TopVia2 shapes
+  along the north edge. The hand-off views of the release 1.3 run,
+  compared with those of the release 1.2 run, are listed below
+  (``runs/25``).
+- Only the tap pins reach the north edge on TopMetal2. A wide TopMetal2
+  line outside the block that keeps 2 um off the edge stands 5 um from the
+  VDD bus. Each VSS tap can be met from the north without passing VDD
+  metal; at taps 1 and 4 the VDD bus stands 5 um to either side of the tap
+  and 2 um below its pin.
+- On TopMetal1 every strap of the grid, 33 of each net, runs up to the
+  north edge, not only those under the taps. The LEF abstract obstructs
+  TopMetal1 over the whole block, so the chip's TopMetal1 must keep the
+  kit's TopMetal1 spacing (1.64 um) outside the edge.
 
 .. list-table::
    :header-rows: 1
@@ -674,22 +706,21 @@ and TopVia2 shapes along the north edge. The hand-off views of the release
    * - partition GDS
      - equal but for the time stamps of its library and structures
    * - top GDS
-     - TopMetal2 and TopVia2 of the north buses; TopMetal1 and TopVia1
+     - TopMetal2 and TopVia2 along the north edge; TopMetal1 and TopVia1
        equal (``make metal-only-check``)
 
-The top's LEF abstract covers TopMetal2 over the whole block, as before, so
-its obstructions did not change with the buses.
+The top's LEF abstract covers every metal over the whole block, as before,
+so its obstructions did not change with the buses.
 
-The drop analysis now feeds each rail at its five tap pins. There the VSS
-drop of the top is over its share of the 2%: 1.694% in the functional
-workload and 1.304% in the shift workload against 1.12% (table above),
-because each VSS tap reaches its bus through 16 TopVia2 cuts and an 8 um
-TopMetal1 underpass below the VDD bus. Release 1.2's layout, fed the same
-way, reads 1.754% and 1.349%; the 0.61% and 0.515% given for releases 1.0
-to 1.2 rested on feed points on the buses below the taps and left that
-path out. The chip's own drop from its bumps to the taps adds to these
-figures. The miss is open (``signoff/pending``) for the next base layout of
-the north edge. Current densities stay within the technology LEF's limits
-(``make current-density``): the worst are 6.369 mA/um on a VSS tap's
-TopMetal1 underpass (limit 15) and 3.241 mA a cut on TopVia2 (limit 10).
+The drop analysis now feeds each rail at its five tap pins. Release 1.2's
+layout, fed that way, reads VSS 1.754% in the functional workload and
+1.349% in the shift workload against 1.12%, since each VSS tap reached its
+bus through 16 TopVia2 cuts and an 8 um TopMetal1 underpass below the VDD
+bus; the 0.61% and 0.515% given for releases 1.0 to 1.2 rested on feed
+points on the buses below the taps and left that path out. Release 1.3
+reads 0.980% / 0.962% (functional) and 0.797% / 0.895% (shift), VDD / VSS, within 1.12%.
+The chip's own drop from its bumps to the taps adds to these figures. A
+tap left open raises the drop of its neighbours, and the analysis does not
+cover that. Current densities stay within the technology LEF's limits
+(``make current-density``): the worst are 3.664 mA/um on a VSS tap's TopMetal2 path (limit 16), 2.061 mA/um on the TopMetal1 underpass of VSS tap 4 (limit 15) and 3.257 mA a cut on TopVia2 (limit 10).
 

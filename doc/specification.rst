@@ -2649,10 +2649,12 @@ buffer is put beside its pin before detailed placement.
 The north margin holds, from the core's edge outwards, a VSS bus, a VDD
 bus and a row of taps 8 um deep, all on TopMetal2. VSS straps run into the
 VSS bus. VDD straps stop 2 um short of it, drop to TopMetal1 through a
-TopVia2 array, pass under the VSS bus and rise into the VDD bus. The VSS
-taps reach the VSS bus the same way under the VDD bus. Five taps per rail,
-16 um wide, are spread evenly over that rail's straps and are the top's only
-supply pins. Both nets were found connected over every shape after
+TopVia2 array, pass under the VSS bus and rise into the VDD bus. Every VSS
+strap also continues on TopMetal1 under the VDD bus up to the die's edge,
+and up to release 1.2 that underpass was the only way from a VSS tap to its
+bus. Five taps per rail, 16 um wide, are spread evenly over that rail's
+straps and are the top's only supply pins; each VDD tap lies 50.4 um west of
+its VSS partner. Both nets were found connected over every shape after
 placement.
 
 .. list-table::
@@ -2662,32 +2664,61 @@ placement.
      - VSS bus (y, um)
      - VDD bus (y, um)
      - between the buses
+     - VSS taps
      - TopVia2 arrays under the VSS bus
      - TopVia2 arrays under the VDD bus
    * - 1.0 to 1.2
      - 2043.82 to 2059.82, 16 um
-     - 2061.82 to 2077.82, 16 um
+     - 2061.82 to 2077.82, 16 um, one piece
      - 2 um
+     - all five through their TopMetal1 underpass
      - 33 of 4 x 8 cuts
      - 33 of 4 x 8 cuts
-   * - 1.3
+   * - 1.3 as first built (commit 1bafaa4, not released)
      - 2043.82 to 2059.82, 16 um
-     - 2064.82 to 2077.82, 13 um
+     - 2064.82 to 2077.82, 13 um, one piece
      - 5 um
+     - all five through their TopMetal1 underpass
      - 33 of 4 x 10 cuts, 2039.72 to 2059.82 um
      - 28 of 4 x 6 cuts; 5 of 4 x 11 under the VDD taps
+   * - 1.3
+     - 2043.82 to 2059.82, 16 um
+     - 2064.82 to 2084.82, 20 um, in four pieces; 13 um (to 2077.82) beside
+       and under VSS taps 1 and 4
+     - 5 um
+     - taps 0, 2 and 3 on TopMetal2 through breaks in the VDD bus; taps 1
+       and 4 through their TopMetal1 underpass
+     - 30 of 4 x 10 cuts, 2039.72 to 2059.82 um; 3 of 4 x 24 under taps 0,
+       2 and 3, from 2040.23 um to the die's edge
+     - 28 of 4 x 10 cuts; 5 of 4 x 11 under the VDD taps
 
-The kit recommends 5 um of TopMetal2 space beside a line wider than 5 um
-over a parallel run of more than 50 um (TM2.bR). Releases 1.0 to 1.2 build
-the margin with ``flow/pdn_top_straps.tcl`` and break that rule along the
-whole 3,312 um of the buses. Release 1.3 mends it on release 1.2's final
-database (``flow/eco_north_buses.tcl``). The VDD bus gives up 3 um on its
-south edge, and the VDD taps' TopMetal2 below their pins now ends on that
-edge. Every TopVia2 array under a bus is recut to the whole length that its
-TopMetal1 run and the net's TopMetal2 have in common: under the VSS bus that
-takes in the VSS straps' ends below it, and under the VDD bus at a tap the
-tap's TopMetal2 above it. The other 2 um gaps face a run of 16 um at most
-and stay. TopMetal1, the tap pins and the outline keep their shapes.
+VSS taps are counted from the west from 0. The kit recommends 5 um of
+TopMetal2 space beside a line wider than 5 um over a parallel run of more
+than 50 um (TM2.bR). Releases 1.0 to 1.2 build the margin with
+``flow/pdn_top_straps.tcl`` and break that rule along the whole 3,312 um of
+the buses. Release 1.3 mends it on release 1.2's final database
+(``flow/eco_north_buses.tcl``), with TopMetal2 and TopVia2 alone:
+
+- The VDD bus gives up 3 um on its south edge, and the VDD taps' TopMetal2
+  below their pins now ends on that edge.
+- VSS taps 0, 2 and 3 run on TopMetal2 straight down into the VSS bus
+  through a break in the VDD bus, 5 um clear of the tap on each side
+  (26 um). Each such tap's own 16-cut array goes, and the VSS bus's array
+  in its column runs the whole common length from the core to the die's
+  edge. Taps 1 and 4 keep their underpass alone.
+- A break is made only where the VDD bus keeps a VDD tap on each side of
+  it. Since each VDD tap lies west of its VSS partner, a break at tap 4
+  would leave the bus east of it with no tap, and the stage refuses it.
+- The VDD bus grows north into the row of taps, which holds nothing else, up
+  to 2084.82 um and 5 um clear of every VSS tap. It stops 3 um below the
+  die's edge, so that a wide TopMetal2 line outside the block that keeps the
+  TopMetal2 spacing (2 um) off the edge stands 5 um from it; only the tap
+  pins come nearer the edge.
+- Every TopVia2 array under a bus is recut to the whole length that its
+  TopMetal1 run and the net's TopMetal2 have in common.
+- TopMetal1, the tap pins and the outline keep their shapes. The 2 um gaps
+  between the VDD bus and the pins of VSS taps 1 and 4 face a run of 16 um
+  and stay.
 
 We narrowed a facing edge because the VSS bus cannot move south without a
 change to TopMetal1. Below the VSS bus lie the 2 um gap to the VDD straps'
@@ -2695,9 +2726,18 @@ ends and the 2.1 um (2039.72 to 2041.82 um) where each VDD strap drops to
 its underpass through a one-row TopVia2 array, down to the partitions'
 TopMetal1 keep-out 2.3 um above the core. A VSS bus further south would
 cover those arrays. Of the three ways to take the 3 um, taking it all from
-the VDD bus gave the lowest drop on the worse rail (VSS) in both workloads,
-with the feed points at the taps (runs/24), since the VSS bus then keeps
-its width and its arrays gain two rows.
+the VDD bus gave the lowest drop on the worse rail (VSS) in both workloads
+(runs/24), since the VSS bus then keeps its width and its arrays gain two
+rows.
+
+The VSS taps' TopMetal2 paths and the wider VDD bus come from the drop fed
+at the taps (next section). Any TopMetal2 path from a VSS tap to its bus
+crosses the VDD bus's line, and VDD cannot cross back, since that VSS
+strap's TopMetal1 runs under the whole column; so each piece of the VDD bus
+carries the current of its own taps alone, and the bus takes the free part
+of the tap row to carry it. Each break lowers the VSS drop and raises the
+VDD drop; the set of taps 0, 2 and 3 gave the lowest drop on the worse rail
+at full power.
 
 Static drop
 ~~~~~~~~~~~
@@ -2705,10 +2745,11 @@ Static drop
 Sign-off feeds each rail at its five tap pins, where the package meets the
 block, from release 1.3 on. Releases 1.0 to 1.2 fed it on the buses below
 the taps, which left out each VSS tap's path to its bus: the tap's 16 TopVia2
-cuts, the 20 um of 8 um TopMetal1 from the tap to the VSS bus under the VDD
-bus, and the cuts of the bus's array above that underpass. At 48 mA a tap
-this path takes about 14 mV, and it puts the VSS drop over the top's limit,
-and at 1.25 times the power over the whole 2% of the supply as well.
+cuts at 2.2 ohm, the 20 um of 8 um TopMetal1 from the tap to the VSS bus
+under the VDD bus, and the cuts of the bus's array above that underpass,
+about 0.26 ohm in all. At the average 48 mA a tap this path takes about
+12 mV; the two feed points of release 1.2's layout differ by 13.7 mV. It put
+the VSS drop of release 1.3's first layout over the top's limit.
 
 .. list-table::
    :header-rows: 1
@@ -2722,15 +2763,67 @@ and at 1.25 times the power over the whole 2% of the supply as well.
    * - release 1.2, at the taps
      - 0.878% / 1.754%
      - 0.704% / 1.349%
-   * - release 1.3, at the taps
+   * - release 1.3 as first built, at the taps
      - 0.934% / 1.694%
      - 0.747% / 1.304%
+   * - release 1.3, at the taps
+     - 0.980% / 0.962%
+     - 0.797% / 0.895%
 
-The VDD taps join their bus on TopMetal2 and see no such path. The VSS miss
-needs more TopMetal1 and TopVia2 between each VSS tap and its bus than the
-margin gives: a trial with each VSS tap's underpass widened to 16 um and its
-two arrays to eight columns still read 1.221% (runs/24). It stays open for
-the next base layout of the north edge.
+Trial layouts of the same stage chose the VSS taps that get a TopMetal2
+path (runs/25; full power in ``--only levels,power,ir`` runs, shift in
+``make ir-shift-top``). In the trials the VDD bus in the row of taps reached
+2085.82 um, 1 um more than released; the row with all five taps was built
+with the stage's refusal of a break at tap 4 switched off, to measure it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VSS taps on TopMetal2
+     - VDD bus in the tap row
+     - functional, VDD / VSS
+     - shift, VDD / VSS
+   * - none (release 1.3 as first built)
+     - no
+     - 0.934% / 1.694%
+     - 0.747% / 1.304%
+   * - 0, 1, 2, 3
+     - no
+     - 1.217% / 0.938%
+     - 0.985% / 0.875%
+   * - 0 to 4
+     - no
+     - 1.320% / 0.667%
+     - 1.359% / 0.575%
+   * - 0, 1, 2, 3
+     - yes
+     - 1.046% / 0.938%
+     - 0.852% / 0.875%
+   * - 0, 2, 3 (kept)
+     - yes
+     - 0.970% / 0.962%
+     - 0.789% / 0.895%
+   * - 0, 1, 3
+     - yes
+     - 0.970% / 0.962%
+     - 0.789% / 0.895%
+   * - 0, 3
+     - yes
+     - 0.906% / 1.003%
+     - 0.742% / 0.929%
+   * - 0, 2
+     - yes
+     - 0.939% / 1.041%
+     - 0.763% / 0.962%
+
+The VDD worst lies at the south edge below x = 1210 um and the VSS worst in
+the north-east corner beside tap 4, which can have no TopMetal2 path. Sets
+0, 2, 3 and 0, 1, 3 gave the same drop at every reported node to 1 uV.
+Taps 1 and 2 lie 352.8 um either side of x = 1340.4 um over the uppermost
+partition, which draws most of the current there, and the two sets are
+near mirror images: single-tap trials put 116.4 mA through the TopMetal2
+path and 24.9 mA through the other tap's underpass, whichever tap had the
+path (runs/25). The first set was kept.
 
 The drop limits are the 2% of the supply at 1.25 times the eight-track
 workload's power, measured at the workload's own power: 1.4% / 1.25 =

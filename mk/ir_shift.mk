@@ -83,7 +83,7 @@ ir-shift-bad-case:
 # DROP MAPS
 # Each level's drop at the functional workload (sign-off's run) and in shift
 # (the shift check's), as pictures for the documents, with the worst logic
-# cells of each net in a generated table.
+# cells of each net in a generated table. The top's is the release's.
 IR_MAP_WORKLOADS := func shift
 IR_MAP_LIMIT_rdc_pair   := 0.48
 IR_MAP_LIMIT_annecy_rdc := 1.12
@@ -95,9 +95,11 @@ ir-maps:
 	@printf '%s\n' '.. list-table::' '   :header-rows: 1' '' '   * - level' '     - workload' '     - net' \
 	  '     - instance' '     - x, y (um)' '     - drop' >> $(IR_MAP_TABLE).new
 	@set -e; for level in annecy_rdc rdc_pair; do for workload in $(IR_MAP_WORKLOADS); do \
-	  case $$workload in func) folder=$(BUILD)/signoff/$$level/ir;; shift) folder=$(IR_SHIFT_BUILD)/$$level;; esac; \
+	  case $$level in annecy_rdc) def=$(BUILD)/$(RELEASE_TOP_BUILD)/final.def; run=$(RELEASE_TOP_SIGNOFF);; \
+	    *) def=$(BUILD)/$$level/final.def; run=$(BUILD)/signoff/$$level;; esac; \
+	  case $$workload in func) folder=$$run/ir;; shift) folder=$(IR_SHIFT_BUILD)/$$level;; esac; \
 	  limit=$$(case $$level in rdc_pair) echo $(IR_MAP_LIMIT_rdc_pair);; *) echo $(IR_MAP_LIMIT_annecy_rdc);; esac); \
-	  $(PYTHON) scripts/drop_map.py --def $(BUILD)/$$level/final.def --limit-pct $$limit --worst 3 \
+	  $(PYTHON) scripts/drop_map.py --def $$def --limit-pct $$limit --worst 3 \
 	    --voltages VDD $$folder/VDD.voltage.csv --voltages VSS $$folder/VSS.voltage.csv \
 	    -o doc/img/ir_$${level}_$$workload.png > $(BUILD)/ir_map_$${level}_$$workload.txt; \
 	  grep '^FIGURE' $(BUILD)/ir_map_$${level}_$$workload.txt | sed "s/^/$$level $$workload /"; \

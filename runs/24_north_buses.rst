@@ -16,8 +16,10 @@ our own TM2.bR check remains. The cells, signal wires, partitions, pins and
 timing are those of release 1.2. Sign-off now feeds each rail at its tap
 pins, and there the VSS drop is over the top's limit on release 1.2's
 layout and on this one alike: 1.694% in the functional workload and
-1.304% in the shift workload against 1.12%. The metal-only change
-cannot mend it (see "Drop"), and it stays open.
+1.304% in the shift workload against 1.12%. More TopMetal1 and TopVia2
+cannot mend it (see "Drop"), and it stayed open here. Run 25 mended it in
+the same stage with TopMetal2 paths from three VSS taps through breaks in
+the VDD bus; release 1.3's figures are run 25's.
 
 Figures come from the release run at the end, on a clean checkout of
 commit 1bafaa4, unless a line names another run.
@@ -212,10 +214,12 @@ A TopMetal2 and TopVia2 change cannot add cuts at the tap: its TopMetal1 is
 TopMetal1. A trial on the first build (even split, arrays cut to the buses)
 with each VSS tap's underpass widened to 16 um and both of its arrays to
 eight columns read VSS 1.221% in the functional workload, still over the
-limit. The mend needs a new north edge: more TopMetal1 and TopVia2 between
-each VSS tap and its bus, or more VSS taps. The row
+limit. This record took the mend to need a new north edge: more TopMetal1
+and TopVia2 between each VSS tap and its bus, or more VSS taps. The row
 ``annecy_rdc-buses:ir:drop/VSS`` and the own key ``ir_shift.annecy_rdc``
-stand in ``signoff/pending`` with these figures.
+stood in ``signoff/pending`` with these figures. That was wrong in one
+respect: a VSS tap can cross the VDD bus on TopMetal2 through a break in
+it, which run 25 did at three taps, and both rows went.
 
 Current density
 ---------------

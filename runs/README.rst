@@ -263,3 +263,18 @@ yet.
      - 0
      - 0 cells changed, VDD and VSS rerouted; top VSS drop 1.694% fed at
        the taps (open); releases 1.0 to 1.2 rebuilt with run 23's MD5 sums
+   * - `25 <25_vss_tap_paths.rst>`_
+     - ``annecy_rdc``
+     - release 1.3: VSS taps 0, 2 and 3 on TopMetal2 into the VSS bus
+       through breaks in the VDD bus, the VDD bus widened into the row of
+       taps, tap sets compared by drop; clean checkout to GDS, whole
+       sign-off of the partition and the top with record, own checks, bus
+       checks, shift drop, release run of the top
+     - partition +0.415, top +0.548
+     - 0
+     - partition +0.099, top +0.017
+     - unchanged (no signal net rerouted)
+     - 0
+     - 0 cells changed, VDD and VSS rerouted; top drop fed at the taps VDD
+       0.980%, VSS 0.962% (shift 0.797%, 0.895%); releases 1.0 to 1.2
+       rebuilt with run 23's MD5 sums
