@@ -506,8 +506,10 @@ What the block assumes of its neighbours:
 Resets
 ------
 
-``sample_rst_n`` and ``reg_rst_n`` are asserted asynchronously and released
-through two-flop synchronizers in their own domains. Each must stay low for
+Both edges of ``sample_rst_n`` and ``reg_rst_n`` are synchronized in their
+own domains, so each clock must run while its reset is low, and the outputs
+follow a falling reset only after the cycles that the interface specification
+gives under "Resets". Each must stay low for
 at least 16 cycles of its own clock (107 ns and 213 ns), alone or together,
 with both clocks running throughout. A reset of one domain leaves the other
 running. What each reset clears, and the reload that follows a sample reset,

@@ -108,15 +108,17 @@ falls; from then on ``m_axis_tvalid`` is 0 until the tracks are aligned again
 after the reset.
 
 Below, a decision of track t *arrives* in the cycle after its partition's
-``dec_valid`` pulse, which is when it reaches the deskew unit. All cycles are
+``dec_valid`` pulse, which is when it reaches the deskew unit. A sample on
+``adc_data`` in cycle c reaches the track in cycle c + 1, and a decision
+arrives two cycles after the detector raises ``dec_valid``. All cycles are
 cycles of ``clk_sample``.
 
 Alignment
 ~~~~~~~~~
 
 While ``DESKEW_CTRL.ACQUIRE`` is 1, every track searches its decisions for
-``SYNC_MARK``. A track finds the mark in the cycle in which its last 32
-decisions, the latest in bit 0, equal ``SYNC_MARK`` (so its first bit is bit
+``SYNC_MARK``. A track finds the mark in a cycle in which a decision arrives
+and its last 32 decisions, the latest in bit 0, equal ``SYNC_MARK`` (so its first bit is bit
 31). The comparison includes decisions that arrived before the search began,
 and decisions before the last reset count as 0. Only the first mark of an
 acquisition counts, and ``DESKEW_STATUS[15:8]`` shows which tracks have found
@@ -125,8 +127,10 @@ theirs from the next cycle on.
 The decisions after a track's mark are stored. Once all eight tracks have
 found their marks, ``DESKEW_STATUS.streaming`` is 1, and beat n carries
 decisions 8n to 8n+7 after the mark of every track. A beat is offered only
-when every track has those eight decisions ready. At one decision per cycle
-the first beat is offered six cycles after the arrival of the 32nd decision
+when every track has those eight decisions ready. Beat b is offered in cycle
+max(p + 2, c + 6), where p is the cycle of the previous transfer and c the
+latest cycle in which a track's decision 32 floor(b/4) + 31 after its mark
+arrives. At one decision per cycle the first beat is offered six cycles after the arrival of the 32nd decision
 after the last track's mark, and the stream can then carry one beat every
 second cycle, four times the fastest decision rate.
 
@@ -369,7 +373,8 @@ sample domain.
    * - 0x030 + t
      - ``TRACK_STATUS[t]``
      - RO
-     - [5:0] active setting, [8] live valid, [9] busy, [10] loss of lock
+     - [5:0] active setting, [8] live valid, [9] busy: a setting change or
+       memory access of the track waits or runs, [10] loss of lock
        (sticky), [11] load error (sticky), [12] sync mark found
      - 0
      - yes
@@ -421,7 +426,8 @@ sample domain.
      - ``MEM_STATUS``
      - RO
      - [0] busy, [1] done, [3:2] error: 0 none, 1 active setting, 2 BIST
-       running, 3 sample domain in reset
+       running, 3 sample domain in reset, kept from the previous access
+       while busy is 1
      - 0
      -
    * - 0x055
@@ -603,7 +609,7 @@ the two domains out of step.
      - kept, but no setting is valid
      - kept
    * - BIST results
-     - cleared (no fail, signatures 0xFFFF)
+     - cleared (``BIST_STATUS`` and ``BIST_FAIL`` 0, signatures 0xFFFF)
      - kept
    * - stream
      - flushed, acquires again after the reload if ACQUIRE is 1
@@ -669,8 +675,8 @@ before its acknowledge. The rules where requests meet on one resource:
   setting) ends with error 1 and changes nothing while the track's live
   valid bit is 1. With live valid 0, after a load error or BIST, the access
   is carried out.
-- An access started while BIST runs, that is after the ``BIST_CTRL`` write
-  that started it and before ``BIST_STATUS`` reads busy 0, ends with error 2.
+- An access started while BIST runs, from the ``BIST_CTRL`` write that
+  starts it until busy falls, ends with error 2.
   Near the end of BIST an access may see BIST running or over, and the order
   is then free.
 - A ``SETTING[t]``, ``TRACK_CLEAR``, ``DESKEW_CLEAR`` or ``BIST_CTRL`` write

@@ -1948,7 +1948,8 @@ cycle with ``y_strobe`` and ``enable`` both 1. The flop ``sym_valid`` is set in
 the cycle after each symbol advance, and that cycle is also the one in which
 the timing loop and the adaptation use the slicer's new symbol. With
 ``enable`` at 0 nothing advances and nothing adapts, and a strobe that meets
-it is lost.
+it is lost, and so is a kick or adaptation step due in a cycle with
+``enable`` at 0.
 
 The sample stages sit behind one ``rdc_clock_gate``, enabled by a sample
 advance, and the symbol stages behind a second, enabled by a symbol advance.
@@ -2063,7 +2064,7 @@ In the cycle after a symbol advance, the Mueller-Muller detector, the
 proportional-integral filter and the phase accumulator all work in one cycle:
 
 - ``te = e d' - e' d``, with ``d'`` and ``e'`` from the previous symbol
-  (11 bits). This equals the usual ``q' d - q d'`` form.
+  (11 bits). This equals the usual ``q d' - q' d`` form.
 - ``kick = scale(te, kp_shift)`` (19 bits), added to the phase once.
 - ``integ = sat_20(integ + scale(te, ki_shift))``, unless the track is frozen.
 
