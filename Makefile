@@ -20,12 +20,12 @@ help:
 	@echo "pair-views: the partition's LEF and timing views from its latest stage"
 	@echo "pair-check top-check pair-early top-early pair-flow-check top-flow-check"
 	@echo "ci-flow: every level as far as it goes, then all the checks"
-	@echo "top-scan-out: release 1.1's top (release 1.0's with the scan output gates)"
-	@echo "top-modes: release 1.2's top (hold repaired in the signed-off modes, with the gates);"
+	@echo "top-gds, top-eco, top-scan-out: the base variant routed, with its ECO and scan output gates"
+	@echo "top-modes: the top with hold repaired in the signed-off modes and the scan output gates;"
 	@echo "  top-modes-cts, -grt, -route, -final, -eco stop on the way"
-	@echo "top-buses: release 1.3's top (release 1.2's with the north supply buses 5 um apart)"
-	@echo "signoff: every layout, whole sign-off of the partition and of release 1.3's top, own checks;"
-	@echo "  signoff-release-1.1, -1.2: earlier releases' sign-off runs; handoff: the views of release 1.3"
+	@echo "top-buses: the release's top (top-modes with the north supply buses 5 um apart)"
+	@echo "signoff: the release's layouts, whole sign-off of the partition and of its top, own checks;"
+	@echo "  signoff-release-1.1, -1.2: earlier releases' sign-off runs; handoff: the release's views"
 	@echo "recommended-rules GDS=...: the kit's recommended TopMetal rules; metal-only-check; current-density"
 	@echo "own-checks sim-checks ir-shift ir-maps test-windows pictures, and their *-bad-cases"
 	@echo "pictures: both final layouts coloured by unit, into doc/img"
@@ -638,11 +638,13 @@ ci-flow:
 # of the partition and of the release's top, then the project's own checks
 # on the final layouts. It runs outside CI. The sign-off runs write their
 # figures to runs/signoff.csv, and each step's time is printed. The layouts
-# step also rebuilds the tops of releases 1.0 to 1.2 and prints the MD5 sums
-# of every final DEF. The bus checks hold release 1.3's change to TopMetal2
-# and TopVia2, to the kit's recommended rules and to the current density of
-# the supply wires. Earlier releases' sign-off runs are the targets
-# signoff-release-1.1 and signoff-release-1.2.
+# step prints the MD5 sums of the final DEFs. The bus checks hold the bus
+# stage's change to TopMetal2 and TopVia2, to the kit's recommended rules and
+# to the current density of the supply wires. The routed top of the base
+# variant with its ECO and scan output stage (top-gds, top-eco,
+# top-scan-out), which releases 1.0 and 1.1 were, and the earlier releases'
+# sign-off runs (signoff-release-1.1, signoff-release-1.2) stay buildable
+# but are not part of it.
 SIGNOFF_STEPS := layouts pair-signoff buses-signoff own-checks bus-checks test-windows sim-checks ir-shift
 
 .PHONY: signoff signoff-layouts signoff-pair-signoff signoff-buses-signoff signoff-modes-signoff \
@@ -658,9 +660,8 @@ signoff:
 	exit $$failed
 
 signoff-layouts:
-	$(MAKE) --no-print-directory pair-gds pair-views top-gds top-eco top-scan-out top-modes top-buses
-	cd $(BUILD) && md5sum rdc_pair/final.def annecy_rdc/final.def $(SCAN_OUT_BUILD)/final.def $(MODES_BUILD)/final.def \
-	  $(BUSES_BUILD)/final.def
+	$(MAKE) --no-print-directory pair-gds pair-views top-modes top-buses
+	cd $(BUILD) && md5sum rdc_pair/final.def $(MODES_BUILD)/final.def $(BUSES_BUILD)/final.def
 
 signoff-pair-signoff:
 	signoff run signoff/rdc_pair.toml --record -j $(NUM_CORES)

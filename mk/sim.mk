@@ -5,8 +5,9 @@ include $(ROOT)/tools/sim.mk
 
 EQUIVALENCE_THREADS ?= 2
 
-# Release 1.0's top, whose scan_out bits are the bare chain tails
-RELEASE_TOP_NETLIST := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/eco/6_final.v
+# The top before its scan output stage, whose scan_out bits are the bare
+# chain tails
+UNGATED_TOP_NETLIST := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/modes_hold/6_final.v
 
 .PHONY: scan-shift netlist-bist netlist-bist-top-rtl xcheck-rtl netlist-xcheck loop-latency equivalence sim-checks sim-bad-cases
 scan-shift:
@@ -58,10 +59,10 @@ sim-bad-cases:
 	! $(NETLIST_BIST) --top-rtl --sram-edit tests/cases/sim/sram_address_alias.sed
 	! $(NETLIST_BIST) --sram-edit tests/cases/sim/sram_address_alias.sed
 	! $(XCHECK) --netlist --edit tests/cases/sim/float_reg_ack.sed
-	test -f $(RELEASE_TOP_NETLIST)
-	! $(XCHECK) --netlist --top-netlist $(RELEASE_TOP_NETLIST)
+	test -f $(UNGATED_TOP_NETLIST)
+	! $(XCHECK) --netlist --top-netlist $(UNGATED_TOP_NETLIST)
 	! $(EQUIVALENCE) annecy_rdc --edit tests/cases/sim/wrong_id.sed
-	! $(EQUIVALENCE) annecy_rdc --netlist $(RELEASE_TOP_NETLIST) --threads $(EQUIVALENCE_THREADS)
+	! $(EQUIVALENCE) annecy_rdc --netlist $(UNGATED_TOP_NETLIST) --threads $(EQUIVALENCE_THREADS)
 	top=$$($(LAST_NETLIST) annecy_rdc $(BUILD)/checks_sim/cases) && mkdir -p $(BUILD)/checks_sim/cases && \
 	  sed -f tests/cases/sim/pair0_test_mode_low.sed $$top > $(BUILD)/checks_sim/cases/pair0_test_mode_low.v && \
 	  ! cmp -s $$top $(BUILD)/checks_sim/cases/pair0_test_mode_low.v
