@@ -255,6 +255,23 @@ def pr4_symbols(rng, batch, length, snr_db, a1, a2):
     return bits, q, e, d
 
 
+def noise_free(bits):
+    """Gain outputs q, slicer errors e and decisions d of noise-free PR4 for the given bits."""
+    bits = np.asarray(bits, dtype=np.int64)
+    a = 2 * bits - 1
+    previous = np.concatenate([-np.ones(bits.shape[:-1] + (2,), dtype=np.int64), a[..., :-2]], axis=-1)
+    q = 64 * (a - previous)
+    d = np.sign(q)
+    return q, q - 128 * d, d
+
+
+def interleave_run(rng, length, lead):
+    """`lead` random bits, then 2 length bits whose even ones are 1, then a 0."""
+    run = rng.integers(0, 2, 2 * length)
+    run[0::2] = 1
+    return np.concatenate([rng.integers(0, 2, lead), run, [0]])
+
+
 def run_stream(q, e, freeze=False, load=None, shift=PRED_SHIFT_RESET, trace_every=0):
     """Run the cycle model at the full symbol rate; returns decisions aligned to the input and tap traces."""
     batch, length = q.shape
@@ -322,11 +339,26 @@ def check(args):
     rng = np.random.default_rng(args.seed)
     a1, a2 = args.ar
 
-    # LATENCY
-    bits, q, e, _ = pr4_symbols(rng, 4, 400, 200.0, 0.0, 0.0)
+    # NOISE-FREE STREAMS
+    # Random bits, then runs of ones on one interleave, which keep a wrong
+    # path close to the true one for the whole run.
+    failed = 0
+    bits, q, e, _ = pr4_symbols(rng, args.batch, args.length, 200.0, 0.0, 0.0)
     decided, _ = run_stream(q, e)
     errors, total = bit_errors(decided, bits, 0)
+    failed += errors
     print(f"noise-free stream: {errors} errors in {total} bits at a latency of {LATENCY} symbols")
+    print("ones on one interleave   streams with errors   errors")
+    for length in range(13, 34):
+        bits = np.stack([np.concatenate([interleave_run(rng, length, 100), rng.integers(0, 2, 100 + LATENCY)])
+                         for _ in range(20)])
+        q, e, _ = noise_free(bits)
+        decided, _ = run_stream(q, e, freeze=True)
+        wrong = np.count_nonzero(decided[:, :-LATENCY] != bits[:, :-LATENCY], axis=1)
+        failed += int(wrong.sum())
+        print(f"{length:21d}   {np.count_nonzero(wrong):12d} of 20   {int(wrong.sum()):6d}")
+    if failed:
+        raise SystemExit(f"{failed} wrong decisions on noise-free streams")
 
     # CONVERGENCE
     bits, q, e, _ = pr4_symbols(rng, args.batch, args.length, args.snr[0], a1, a2)
