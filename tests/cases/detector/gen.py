@@ -41,10 +41,14 @@ def pack(values):
 class Stimulus:
     """Per-cycle inputs of one test; `run` adds the model's outputs."""
 
-    def __init__(self, rng, length, snr_db=13.0, ar=(0.6, -0.3)):
+    def __init__(self, rng, length, snr_db=13.0, ar=(0.6, -0.3), bits=None):
         self.rng = rng
-        _, q, e, d = model.pr4_symbols(rng, 1, length, snr_db, *ar)
-        self.q, self.e, self.d = q[0], e[0], d[0]
+        self.sent = bits
+        if bits is None:
+            _, q, e, d = model.pr4_symbols(rng, 1, length, snr_db, *ar)
+            self.q, self.e, self.d = q[0], e[0], d[0]
+        else:
+            self.q, self.e, self.d = model.noise_free(bits)
         self.cycles = [dict(rst_n=0, check=0)] + [dict(rst_n=0) for _ in range(3)]
         self.next_symbol = 0
 
@@ -163,7 +167,18 @@ def extremes(rng):
     return stimulus
 
 
-TESTS = {"basic": basic, "sparse": sparse, "freeze_load": freeze_load, "resets": resets, "extremes": extremes}
+def long_runs(rng):
+    """Noise-free PR4 with runs of 13 to 33 ones on one interleave, taps held at 0, a symbol every cycle."""
+    runs = [model.interleave_run(rng, length, 100) for length in range(13, 34) for _ in range(2)]
+    bits = np.concatenate(runs + [rng.integers(0, 2, 100)])
+    stimulus = Stimulus(rng, len(bits), bits=bits)
+    for _ in range(len(bits)):
+        stimulus.symbol(adapt_freeze=1)
+    return stimulus
+
+
+TESTS = {"basic": basic, "sparse": sparse, "freeze_load": freeze_load, "resets": resets, "extremes": extremes,
+         "long_runs": long_runs}
 
 
 def write(name, words):
@@ -183,10 +198,16 @@ def main():
     args = parser.parse_args()
     for name in args.tests:
         rng = np.random.default_rng(args.seed + list(TESTS).index(name))
-        words = TESTS[name](rng).run()
+        stimulus = TESTS[name](rng)
+        words = stimulus.run()
+        decided = [(word >> 29) & 1 for word in words if (word >> 28) & 1]
+        print(f"{name}: {len(words)} cycles, {len(decided)} decisions")
+        if stimulus.sent is not None:
+            # The noise-free cases must decide every bit sent.
+            wrong = int(np.count_nonzero(np.array(decided) != stimulus.sent[:len(decided)]))
+            if wrong:
+                raise SystemExit(f"{name}: the model makes {wrong} wrong decisions on a noise-free stream")
         write(name, words)
-        decisions = sum((word >> 28) & 1 for word in words)
-        print(f"{name}: {len(words)} cycles, {decisions} decisions")
 
 
 if __name__ == "__main__":
