@@ -12,7 +12,8 @@ PRED_ACC_W = 14
 TAP_FRACTION = 8
 ACC_TAP_SHIFT = 4     # the tap is accumulator bits 13:4
 STATES = 16
-DEPTH = 32
+GROUPS = 4            # states compared in the first stage of the best-state search
+DEPTH = 30            # survivor bits; two readout stages follow the oldest
 LATENCY = 38          # symbols from a q_k to the dec_valid pulse that carries its bit
 PRED_SHIFT_RESET = 3
 
@@ -128,6 +129,38 @@ def exchange(survivor, decision):
     return ((chosen << 1) & SURVIVOR_MASK) | decision
 
 
+def lower(metric_a, index_a, metric_b, index_b):
+    """The smaller of two path metrics by the sign of their modulo difference; a tie keeps a."""
+    take_b = ((metric_b - metric_a) & PM_MASK) >> (PM_W - 1)
+    return np.where(take_b == 1, metric_b, metric_a), np.where(take_b == 1, index_b, index_a)
+
+
+def pairwise_best(metrics, indices):
+    """Tournament over the last axis (length 4): first with second, third with fourth, then the two winners."""
+    first = lower(metrics[..., 0], indices[..., 0], metrics[..., 1], indices[..., 1])
+    second = lower(metrics[..., 2], indices[..., 2], metrics[..., 3], indices[..., 3])
+    return lower(*first, *second)
+
+
+def group_winners(pm):
+    """First readout stage: metric and index within its group of the best of each four states."""
+    grouped = pm.reshape(pm.shape[:-1] + (GROUPS, STATES // GROUPS))
+    positions = np.broadcast_to(np.arange(STATES // GROUPS), grouped.shape)
+    return pairwise_best(grouped, positions)
+
+
+def best_state(group_metric, group_index):
+    """Second readout stage: the state with the smallest path metric, the lowest on a tie."""
+    states = np.arange(GROUPS) * (STATES // GROUPS) + group_index
+    return pairwise_best(group_metric, states)[1]
+
+
+def oldest_column(survivor):
+    """Oldest survivor bit of every state, state j at bit j."""
+    bits = (survivor >> (DEPTH - 1)) & 1
+    return np.sum(bits << np.arange(STATES), axis=-1)
+
+
 def prediction_sign(e0, e1, e2, p1, p2):
     """Sign of eps_k = e_k - p1 e_(k-1) - p2 e_(k-2): +1, 0 or -1."""
     return np.sign((e0 << TAP_FRACTION) - p1 * e1 - p2 * e2)
@@ -163,6 +196,11 @@ class Detector:
         self.bm = zeros(METRICS)
         self.pm = zeros(STATES)
         self.survivor = zeros(STATES)
+        self.group_metric = zeros(GROUPS)
+        self.group_index = zeros(GROUPS)
+        self.best = zeros()
+        self.column = zeros()
+        self.column_late = zeros()
         self.dec_bit = zeros()
         self.eps_sign = zeros()
         self.acc1, self.acc2 = zeros(), zeros()
@@ -202,12 +240,19 @@ class Detector:
             q0 = np.asarray(sym_q, dtype=np.int64) * np.ones(self.batch, dtype=np.int64)
             e0 = saturate(np.asarray(sym_e, dtype=np.int64) * np.ones(self.batch, dtype=np.int64), E_W)
 
+            # READOUT
+            # The survivors and the readout registers are not reset, so the
+            # output is held at 0 until the first bit that entered after
+            # reset reaches it.
+            filled = int(self.fill == LATENCY)
+            self.dec_bit = filled * ((self.column_late >> self.best) & 1)
+            self.best = best_state(self.group_metric, self.group_index)
+            self.column_late = self.column
+            self.group_metric, self.group_index = group_winners(self.pm)
+            self.column = oldest_column(self.survivor)
+
             # TRELLIS
             pm, decision = acs(self.pm, self.bm)
-            # The survivors are not reset, so the output is held at 0 until
-            # the first bit that entered after reset reaches it.
-            filled = int(self.fill == LATENCY)
-            self.dec_bit = filled * (self.survivor[:, 0] >> (DEPTH - 1))
             self.survivor = exchange(self.survivor, decision)
             self.pm = pm
 

@@ -2,17 +2,17 @@
 module rdc_acs
   import rdc_detector_pkg::*;
 (
-  input  logic                    clk,        // symbol clock
-  input  logic                    rst_n,
-  input  logic [METRICS*BM_W-1:0] bm,
-  output logic [STATES-1:0]       decision    // x_(k-4) of each state's survivor, this symbol
+  input  logic                        clk,        // symbol clock
+  input  logic                        rst_n,
+  input  logic [METRICS*BM_W-1:0]     bm,
+  output logic [STATES-1:0]           decision,   // x_(k-4) of each state's survivor, this symbol
+  output logic [STATES-1:0][PM_W-1:0] pm
 );
 
-  logic [STATES-1:0][PM_W-1:0] pm;
   logic [STATES-1:0][PM_W-1:0] pm_next;
 
-  // The metrics wrap modulo 2^14 and are compared by the sign of their
-  // difference, which is exact while the spread stays under 2^13.
+  // The metrics wrap modulo 2^12 and are compared by the sign of their
+  // difference, which is exact while the spread stays under 2^11.
   for (genvar j = 0; j < STATES; j++) begin : g_state
     localparam int SOURCE0 = predecessor(j, 0);
     localparam int SOURCE1 = predecessor(j, 1);

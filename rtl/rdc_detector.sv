@@ -75,25 +75,28 @@ module rdc_detector
   );
 
   // ADD-COMPARE-SELECT AND SURVIVORS
-  logic [STATES-1:0] decision;
-  logic              oldest;
+  logic [STATES-1:0]           decision;
+  logic [STATES-1:0][PM_W-1:0] pm;
+  logic                        oldest;
 
   rdc_acs u_acs (
     .clk      (clk_symbol),
     .rst_n    (rst_n),
     .bm       (bm),
-    .decision (decision)
+    .decision (decision),
+    .pm       (pm)
   );
 
   rdc_survivor u_survivor (
     .clk      (clk_symbol),
     .decision (decision),
+    .pm       (pm),
     .oldest   (oldest)
   );
 
   // OUTPUT
   // dec_bit stays 0 until the first bit that entered the survivors after
-  // reset reaches state 0's end.
+  // reset reaches the readout.
   logic [FILL_W-1:0] fill;
   logic              filled;
 

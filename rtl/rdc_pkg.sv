@@ -31,7 +31,7 @@ package rdc_pkg;
   localparam int GAIN_ACC_W = 16;  // gain accumulator, gain is bits 15:6
   localparam int INTEG_W  = 20;    // loop integrator
   localparam int PRED_ACC_W = 14;  // predictor tap accumulator, tap is bits 13:4
-  localparam int SURVIVOR_DEPTH = 32;
+  localparam int SURVIVOR_DEPTH = 30;
 
   // SETTINGS MEMORIES
   localparam int SETTINGS       = 64;
