@@ -91,7 +91,8 @@
       "+test=deskew",
       "+test=valid",
       "+test=flutter",
-      "+test=jump"
+      "+test=jump",
+      "+test=jump +jump_case=long_runs"
     ]
   },
   "spec": "doc/specification.rst",
