@@ -126,8 +126,9 @@ and the decision output run on the free clock.
      - 16-state NPML Viterbi on PR4 with two predictor taps, radix-2 ACS
      - branch metrics 2, ACS 1 per symbol
    * - survivor
-     - register exchange, 32 symbols deep, read at state 0
-     - fixed
+     - register exchange, 30 symbols deep, read at the state with the
+       smallest path metric
+     - readout 2, fixed
 
 Timing loop latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1110,19 +1111,33 @@ needed. The path metrics are 0 after reset.
 Survivors and latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The survivors are a register exchange of 16 registers of 32 bits. At each
+The survivors are a register exchange of 16 registers of 30 bits. At each
 ACS, state ``j`` takes the register of the predecessor that ``d_j`` selects,
-shifted up by one, with ``d_j`` (which is ``x_(k-4)``) in bit 0. ``dec_bit``
-takes bit 31 of state 0's register at every symbol. A bit is thus decided 35
-symbols after its own symbol, 4 in the state and 31 in the register, from a
-fixed state, which the model shows to be as good as a full traceback at these
-error rates.
+shifted up by one, with ``d_j`` (which is ``x_(k-4)``) in bit 0. The bit that
+is read out is bit 29 of the state with the smallest path metric, where the
+metrics and the survivors are those that one edge loads. A bit is thus decided
+33 symbols after its own symbol, 4 in the state and 29 in the register. A
+fixed state is not used, because along a long run of ones on one interleave
+the survivor of a fixed state can hold the inverted run.
 
-The survivor registers are not reset. Instead a fill counter holds
-``dec_bit`` and ``dec_valid`` at 0 until 38 symbols have passed after reset,
-which is exactly when the first bit that entered after reset reaches the
-output. From then on each symbol gives one ``dec_valid`` pulse, and the
-symbol's ``dec_bit`` is the bit of the symbol 38 earlier:
+The search for the best state runs behind the ACS in two symbol stages, so
+the recursion keeps its single cycle:
+
+- The first stage registers, for each group of four states (0 to 3, 4 to 7,
+  8 to 11 and 12 to 15), the smallest metric and its 2-bit index in the group.
+- The second stage registers the 4-bit index of the best of the four.
+- Beside them, bit 29 of all 16 survivors is registered twice, and
+  ``dec_bit`` takes the bit that the index selects.
+
+Each compare takes the sign of the 12-bit modulo difference, as the ACS does,
+which is exact because all path metrics lie within 1,008 of each other. A tie
+goes to the lower state.
+
+The survivors and the readout registers are not reset. Instead a fill
+counter holds ``dec_bit`` and ``dec_valid`` at 0 until 38 symbols have passed
+after reset, which is exactly when the first bit that entered after reset
+reaches the output. From then on each symbol gives one ``dec_valid`` pulse,
+and the symbol's ``dec_bit`` is the bit of the symbol 38 earlier:
 
 .. list-table::
    :header-rows: 1
@@ -1137,8 +1152,12 @@ symbol's ``dec_bit`` is the bit of the symbol 38 earlier:
      - path metrics and survivors, ACS of ``k``
    * - ``k + 6``
      - ``x_k`` enters bit 0 of a survivor
+   * - ``k + 35``
+     - ``x_k`` reaches bit 29 of every survivor
+   * - ``k + 36``
+     - best metric of each group of four, and bit 29 of every survivor
    * - ``k + 37``
-     - ``x_k`` reaches bit 31 of state 0
+     - index of the best state, and the same 16 bits again
    * - ``k + 38``
      - ``dec_bit`` holds ``x_k``, and ``dec_valid`` is 1 in the next cycle
 
@@ -1164,7 +1183,7 @@ The update thus lags the error by one symbol, which keeps the multipliers and
 the update in separate cycles. We chose the sign of the error over the sign
 of the data because the slicer's wrong decisions put large values into ``e``.
 The sign keeps their weight small, so the taps settle closer to the noise's
-own predictor (``p1`` = 0.38 instead of the least-squares 0.27 in the first
+own predictor (``p1`` = 0.37 instead of the least-squares 0.27 in the first
 case below, where the noise's is 0.6).
 
 Other inputs act as follows:
@@ -1207,13 +1226,17 @@ Reset values
 Results
 ~~~~~~~
 
-The model (``model/detector.py``, run as a script) decodes a noise-free PR4
-stream without error at the stated latency, and gives these bit error rates
-with AR(2) noise ``n_k = a1 n_(k-1) + a2 n_(k-2) + v_k``. SNR is
+The model (``model/detector.py``, run as a script) decodes noise-free PR4
+without error at the stated latency. It is run on 32 streams of 20,000 random
+bits, and with the taps at 0 on 20 streams for each run of 13 to 33 ones on
+one interleave (every second bit 1 for 26 to 66 bits). It gives these bit
+error rates with AR(2) noise ``n_k = a1 n_(k-1) + a2 n_(k-2) + v_k``. SNR is
 ``10 log10(128^2 / var(n))``, and each point counts 478,784 bits of 32 streams
 after the first 5,000 symbols of each. Plain PR4 is the same detector with
 its taps held at 0, and an unquantized four-state PR4 Viterbi with full
-traceback agrees with it within 2%.
+traceback agrees with it within 2%. The figures come from
+``python3 model/detector.py`` and
+``python3 model/detector.py --ar -0.4 0.2 --snr 12 13`` (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -1225,38 +1248,65 @@ traceback agrees with it within 2%.
      - NPML, taps at ``(a1, a2)``
    * - (0.6, -0.3)
      - 12 dB
-     - 8.6e-3
-     - 1.1e-3
-     - 6.1e-4
+     - 8.2e-3
+     - 1.2e-3
+     - 6.8e-4
    * - (0.6, -0.3)
      - 13 dB
-     - 3.0e-3
+     - 3.2e-3
      - 1.7e-4
-     - 1.3e-4
+     - 8.8e-5
    * - (0.6, -0.3)
      - 14 dB
-     - 9.4e-4
-     - 1.9e-5
-     - 1.9e-5
+     - 8.0e-4
+     - 6.3e-6
+     - 1.3e-5
    * - (-0.4, 0.2)
      - 12 dB
      - 3.8e-3
-     - 5.1e-4
-     - 5.0e-4
+     - 4.2e-4
+     - 4.1e-4
    * - (-0.4, 0.2)
      - 13 dB
      - 1.2e-3
-     - 8.6e-5
-     - 9.6e-5
+     - 7.9e-5
+     - 7.5e-5
 
 The adapted taps lose most against the noise's own predictor at the lowest
-SNR, where the slicer errs most often.
+SNR, where the slicer errs most often. At 14 dB the NPML figures rest on 3 and
+6 errors.
 
-Trial synthesis of the detector alone at the slow corner, with a 6.666 ns
-clock, 0.2 ns of uncertainty and a 5% derate, gave 9,866 cells (994 flops)
-and 130,300 um2, with every path met. The ACS loop arrives at 6.06 ns
-against 6.21 ns required even before any buffering of the decisions'
-fan-out, and the same design also met a 5.0 ns clock at 9% more area.
+Trial synthesis of the detector alone with the project's synthesis script,
+its units kept apart, at the slow corner, with a 6.666 ns clock, 0.2 ns of
+uncertainty, a 5% derate and the ports left unconstrained, gave 10,836 cells
+(1,124 flops) and 143,964 um2. Its timing is an estimate with ideal clocks
+and wires by fan-out, before any repair, so the layout's own timing decides.
+The worst arrivals against about 6.22 ns required are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arrival (ns)
+     - slack (ns)
+   * - branch metrics
+     - 7.18
+     - -0.95
+   * - first stage of the best-state search
+     - 6.57
+     - -0.35
+   * - survivor exchange, from the path metrics
+     - 6.48
+     - -0.23
+   * - ACS loop
+     - 6.22
+     - -0.01
+   * - second stage of the search
+     - 6.04
+     - +0.18
+
+The path metric registers drive both the ACS and the first stage of the
+search, and that load slows the ACS loop and the exchange.
 
 .. list-table::
    :header-rows: 1
@@ -1265,22 +1315,22 @@ fan-out, and the same design also met a 5.0 ns clock at 9% more area.
      - cells
      - area (um2)
    * - branch metrics
-     - 4,667
-     - 54,857
+     - 4,725
+     - 56,417
    * - ACS
-     - 2,435
-     - 30,449
-   * - survivors (463 flops)
-     - 1,457
-     - 30,609
+     - 2,430
+     - 30,126
+   * - survivors and readout (572 flops)
+     - 2,425
+     - 43,380
    * - predictor
-     - 1,166
-     - 13,055
+     - 1,109
+     - 12,603
    * - clock gates, fill counter, outputs
-     - 141
-     - 1,330
+     - 147
+     - 1,437
 
-Two detectors take about 20,000 of the partition's planned 28,000 cells.
+Two detectors take about 21,700 of the partition's planned 28,000 cells.
 
 Clocks, resets and modes
 ------------------------
