@@ -9,6 +9,8 @@ TAU_ONE = 1 << 16
 TAU_MAX = (1 << 17) - 1
 WRAP_LIMIT = 1 << 14         # a quarter sample
 ADAPTED_ACC_W = 18           # adapted taps stay within +-0.5
+HANG_WINDOW = 512            # symbols
+HANG_LIMIT = 32              # rule breaks in one window that move the phase
 GAIN_ACC_MAX = (1 << 16) - 1
 
 # Reset values of the live state
@@ -113,12 +115,16 @@ class FrontEnd:
         self.new_symbol = 0
         self.tau = 0
         self.integ = RESET_INTEG
+        self.polarity = [0, 0]            # last nonzero decision of each interleave, 1 if negative
+        self.window = 0
+        self.breaks = 0
         self.coef = list(RESET_COEF)
         self.gain = RESET_GAIN
         self.lol = 0
 
         # Observation only: the sample time of each interpolated point
         self.sample_count = 0
+        self.hang_count = 0
         self.instant_stage = 0.0
         self.instant_y = 0.0
         self.instant_pipe = [0.0, 0.0, 0.0, 0.0]
@@ -161,6 +167,31 @@ class FrontEnd:
         strobe = 0 if self.tau >> 16 else 1
         error = self.timing_error()
         kick = scaled(error, kp_shift)
+
+        # HANG-UP DETECTOR
+        # On each interleave the nonzero PR4 levels alternate in sign, so a
+        # repeated sign is a decision error. Many of them in one window mean
+        # that the loop sits near half a symbol, where the timing detector
+        # has no slope, and the phase then moves by half a symbol instead of
+        # the kick.
+        polarity_next = list(self.polarity)
+        window_next = self.window
+        breaks_next = self.breaks
+        hang = False
+        if correct:
+            negative = 1 if self.d < 0 else 0
+            rule_break = self.d != 0 and negative == self.polarity[1]
+            hang = rule_break and self.breaks == HANG_LIMIT - 1
+            polarity_next = [negative if self.d != 0 else self.polarity[1], self.polarity[0]]
+            if hang or self.window == HANG_WINDOW - 1:
+                window_next = 0
+                breaks_next = 0
+            else:
+                window_next = self.window + 1
+                breaks_next = self.breaks + (1 if rule_break else 0)
+        if hang:
+            kick = ratio >> 1
+            self.hang_count += 1
         step_raw = ratio + (self.integ >> 8)
         step = clamp(step_raw, TAU_ONE, TAU_MAX)
         step_low = step_raw < TAU_ONE
@@ -253,6 +284,9 @@ class FrontEnd:
         self.new_symbol = 1 if symbol_advance else 0
         self.tau = tau_next
         self.integ = integ_next
+        self.polarity = polarity_next
+        self.window = window_next
+        self.breaks = breaks_next
         self.coef = coef_next
         self.gain = gain_next
         self.lol = lol_next

@@ -92,6 +92,41 @@ module rdc_timing_loop import rdc_pkg::*; (
 
   assign integ_state = integ;
 
+  // HANG-UP DETECTOR
+  // On each interleave the nonzero PR4 levels alternate in sign, so a
+  // repeated sign is a decision error. HANG_LIMIT of them within one window
+  // of HANG_WINDOW symbols mean that the loop sits near half a symbol, where
+  // the detector has no slope, and the phase then moves by half a symbol in
+  // place of that symbol's kick.
+  localparam int HANG_WINDOW = 512;
+  localparam int HANG_LIMIT  = 32;
+
+  logic [1:0]                       polarity;   // last nonzero sign of each interleave, 1 if negative
+  logic [$clog2(HANG_WINDOW)-1:0]   window;
+  logic [$clog2(HANG_LIMIT)-1:0]    breaks;
+  logic                             rule_break;
+  logic                             hang;
+
+  assign rule_break = decision[0] & (decision[1] == polarity[1]);
+  assign hang       = correct & rule_break & (breaks == HANG_LIMIT - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      polarity <= '0;
+      window   <= '0;
+      breaks   <= '0;
+    end else if (correct) begin
+      polarity <= {polarity[0], decision[0] ? decision[1] : polarity[1]};
+      if (hang || window == HANG_WINDOW - 1) begin
+        window <= '0;
+        breaks <= '0;
+      end else begin
+        window <= window + 1'b1;
+        breaks <= breaks + rule_break;
+      end
+    end
+  end
+
   // PHASE ACCUMULATOR
   // tau is the next symbol's place after the older sample of the pair in
   // the interpolator's first register. The step is held to [1.0, 2.0), so
@@ -123,7 +158,13 @@ module rdc_timing_loop import rdc_pkg::*; (
       increment = -TAU_ONE;
     end
 
-    phase_kick = correct ? 20'(kick) : '0;
+    if (hang) begin
+      phase_kick = 20'(ratio >> 1);
+    end else if (correct) begin
+      phase_kick = 20'(kick);
+    end else begin
+      phase_kick = '0;
+    end
     tau_raw    = $signed({3'b000, tau}) + increment + phase_kick;
 
     if (tau_raw < 0) begin
