@@ -1,10 +1,10 @@
 """Acquisition of the front-end model from reset over signal levels and start phases.
 
     python3 tests/cases/frontend/acquire.py [--levels A,A,...] [--starts N | --phases P,P,...]
-                                            [--seeds N] [--samples N] [--limit N]
+                                            [--seeds N] [--samples N] [--limit N] [--ratio R]
 
-Each start runs the test signal at R 1.03125 with noise of one ADC step and
-the reset shifts. A start locks when its phase stays within 0.1 T of its
+Each start runs the test signal at R 1.03125 unless given, with noise of one
+ADC step and the reset shifts. A start locks when its phase stays within 0.1 T of its
 final value from some sample on, and that final value lies within a quarter
 symbol of the channel's symbol instants. Exits 1 when a start does not lock,
 or locks later than the limit.
@@ -21,16 +21,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 
 from model import channel, frontend  # noqa: E402
 
-RATIO = 1.03125
-
-
 def acquire(job):
-    level, offset, seed, samples = job
+    level, offset, seed, samples, ratio = job
     # The model's first interpolated point lies 3 samples before the first
     # sample, so this phase puts the first symbol offset samples off.
-    signal = channel.generate(samples, seed=seed, ratio=RATIO, phase=3.0 * RATIO - 3.0 + offset,
+    signal = channel.generate(samples, seed=seed, ratio=ratio, phase=3.0 * ratio - 3.0 + offset,
                               amplitude=level, noise=1.0)
-    records, _ = frontend.run_signal(signal["samples"], int(round(RATIO * 65536)))
+    records, _ = frontend.run_signal(signal["samples"], int(round(ratio * 65536)))
     figures = frontend.lock_figures(signal, records)
     locked = figures["lock_cycle"] is not None and abs(figures["phase_offset"]) < 0.25
     return level, offset, seed, figures["lock_cycle"] if locked else None
@@ -38,13 +35,14 @@ def acquire(job):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--levels", default="8.5,9,9.5,10,10.5,11,11.5,12")
-    parser.add_argument("--starts", type=int, default=24)
+    parser.add_argument("--levels", default="8.5,9,9.5,10,10.5,11,11.5,12,12.5,13,13.5,14")
+    parser.add_argument("--starts", type=int, default=48)
     parser.add_argument("--phases", default=None)
     parser.add_argument("--seeds", type=int, default=1)
     parser.add_argument("--first-seed", type=int, default=1000)
-    parser.add_argument("--samples", type=int, default=8000)
-    parser.add_argument("--limit", type=int, default=2000)
+    parser.add_argument("--samples", type=int, default=20000)
+    parser.add_argument("--limit", type=int, default=8000)
+    parser.add_argument("--ratio", type=float, default=1.03125)
     arguments = parser.parse_args()
 
     levels = [float(value) for value in arguments.levels.split(",")]
@@ -57,7 +55,7 @@ def main():
         for index, offset in enumerate(phases):
             for repeat in range(arguments.seeds):
                 seed = arguments.first_seed + index * arguments.seeds + repeat
-                jobs.append((level, offset, seed, arguments.samples))
+                jobs.append((level, offset, seed, arguments.samples, arguments.ratio))
     with Pool(4) as pool:
         results = pool.map(acquire, jobs, chunksize=1)
 
