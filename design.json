@@ -91,7 +91,8 @@
       "+test=deskew",
       "+test=valid",
       "+test=flutter",
-      "+test=jump"
+      "+test=jump",
+      "+test=jump +jump_case=acquire"
     ]
   },
   "spec": "doc/specification.rst",

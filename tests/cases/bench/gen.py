@@ -79,6 +79,11 @@ def make_samples(case, rng):
         bits = track_bits(rng, lead, payloads, case["mark"])
         seed = int(rng.integers(1 << 30))
         phase = float(rng.uniform(0.0, 1.0))
+        if "start" in case:
+            # The front end's first point lies 3 samples before the first
+            # sample, so this puts the first symbol start[track] samples off.
+            period = case["ratio"] * (1.0 + options.get("ratio_error", 0.0))
+            phase = 3.0 * period - 3.0 + case["start"][track]
         signal = channel.generate(count, seed=seed, ratio=case["ratio"], phase=phase, bits=bits, **options)
         signal["jumped"] = signal["instants"]
         if "jump" in case and track in case["jump"]["tracks"]:
@@ -448,6 +453,14 @@ def cases():
     skew = spread(300)
     found["jump"] = base_case(6500, 16, skew, 4200, 1, ratio=1.10, ratio_register=0x1199A,
                               jump={"sample": 3000, "tracks": jumps})
+    # Acquisition at A 11.5, 15% above the test level, from first symbols
+    # 0.40 to 0.72 samples off, where the timing detector's decisions also
+    # fit half a symbol away. The window of the jump run lies in the lead-in,
+    # with no jump, so every decision after the mark must be the bit sent.
+    found["acquire"] = base_case(8000, 17, [0] * TRACKS, 1500, 1, lock_bits=6000,
+                                 channel={"amplitude": 11.5, "noise": 1.0},
+                                 start=[0.40, 0.45, 0.50, 0.55, 0.60, 0.64, 0.68, 0.72],
+                                 jump={"sample": 500, "tracks": {t: (0.0, 1.0) for t in range(TRACKS)}})
     found["jump_beyond"] = base_case(6500, 16, skew, 4200, 1, ratio=1.10, ratio_register=0x1199A,
                                      jump={"sample": 3000, "tracks": {**jumps, 0: (0.45, 1.0)},
                                            "beyond": True})
