@@ -70,6 +70,15 @@ sample. Outside them the block keeps running but the loop latency is not
 bounded. A step clamped at 1.0, or a backward phase wrap of a quarter sample or
 more, sets the track's sticky loss-of-lock bit.
 
+A track acquires from any start phase when its signal's PR4 level lies
+between 17 and 28 ADC steps (0.85 to 1.4 times the level of the
+specification's test signal, with noise of one ADC step) and ``LOOP_SHIFT``
+and ``ADAPT_SHIFT`` hold their reset values. With ``R`` from 1.03125 to 1.10,
+its phase settles from reset within 8,000 valid samples, and within 1,000
+from a level of 20 steps up. Below 20 steps the gain's slow rise sets that
+time. Toward the lowest ``R`` the phase moves back slowly and its error
+doubles, and no time is given there.
+
 Recovery after a jump
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -2087,6 +2087,32 @@ or more below 0. The register file makes it sticky.
 Near the lowest ratio, 1 + 2^-8, the phase can move back by only 0.004 of a
 sample per symbol, and on the test signal the phase error doubles there.
 
+Near half a symbol the detector balances as well. There the ternary
+slicer's decisions also fit the samples once the gain times the level is
+high enough, and the mean of ``te`` then has a stable zero. In the model,
+with the loop held open and adaptation frozen, this holds from about A 10.5
+at the reset gain, and at the test level with the gain and taps
+of a locked track. A hang-up detector ends that state with the PR4 rule
+that on each interleave the nonzero levels alternate in sign:
+
+- Two flops keep the sign of the last nonzero ``d`` of each interleave. A
+  nonzero ``d`` with the same sign as the last one of its interleave breaks
+  the rule.
+- In the cycle after each symbol advance a window counter counts the
+  symbol, modulo 512 from reset, and a second counter counts the breaks.
+  Both restart at the end of each window.
+- The 32nd break of a window moves the phase by ``ratio >> 1``, half a
+  symbol, in place of that symbol's kick, and both counters restart. The
+  integrator takes its update as usual.
+
+In 256-symbol windows of the model, a locked loop broke the rule at most
+12 times, the most at A 7.5 to 8.5 before the gain had risen, and a loop
+near half a symbol 15 to 46 times. The detector works the same way in
+every state of the track, so it also ends a false lock after a setting
+load, or after a stop and a jump in the signal. It has no register field
+and adds nothing to the loop's latency, because the move goes into the adder
+input that carries the kick.
+
 Adaptation
 ~~~~~~~~~~
 
@@ -2116,7 +2142,7 @@ Reset values and shifts
 Every flop is cleared by the synchronous reset except ``gacc``, which
 resets to 16,384 (gain 1.0). The phase starts at 0 and the adapted taps at
 0. The shifts come from the register file, whose reset values we chose with
-the model for lock from half a sample off within about 2,000 samples:
+the model for a quick lock from any start phase (see "Results"):
 
 .. list-table::
    :header-rows: 1
@@ -2137,9 +2163,9 @@ the model for lock from half a sample off within about 2,000 samples:
      - 12
      - gain step of ``e d / 16`` in 2^-14, rounded
 
-A faster gain (``gain_shift`` 11) lets the gain grow into a false lock at
-half a symbol in about one start in twenty, because the ternary slicer then
-also fits. At 12 none of 60 starts half a sample off failed.
+A faster gain (``gain_shift`` 11) grows sooner toward the levels that the
+ternary slicer fits near half a symbol, and so deepens the false lock that
+the hang-up detector of "Timing loop" ends.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -2204,15 +2230,56 @@ the symbol instants of the channel.
      - 14.6
      - 0 in 18,611
    * - R 1.00390625
-     - 858
-     - 0.033
+     - 1,134
+     - 0.032
      - 16.7
-     - 1 in 19,067
+     - 1 in 18,792
 
 Every case settles 0.06 to 0.07 T after the channel's symbol instants,
 where the detector balances the extra ISI. The error is mostly the interpolator's.
-No case raised ``lol_event``. Over 60 starts at 0.45, 0.5 and 0.55 samples
-off with seeds 100 to 119, the slowest lock took 2,166 samples.
+No case raised ``lol_event``. At ``R`` 1 + 2^-8 the phase can move back only
+slowly, and the hang-up detector moved it by half a symbol once on the way.
+
+``python3 tests/cases/frontend/acquire.py`` checks acquisition from reset
+at ``R`` 1.03125 with noise of one ADC step. At each level A from 8.5 to 14
+in steps of 0.5 it starts the model at 48 phases spread evenly over a
+sample and runs 20,000 samples. A start locks when its final value lies
+within a quarter symbol of the symbol instants, and the check fails when a
+start does not lock within 8,000 samples. Every start locked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A
+     - slowest lock (sample)
+     - median
+   * - 8.5
+     - 5,698
+     - 2,237
+   * - 9
+     - 4,600
+     - 210
+   * - 9.5
+     - 2,185
+     - 124
+   * - 10 to 14
+     - 441
+     - 99 to 174
+
+Below the test level the phase first settles with the gain still near 1.0,
+and then moves by about 0.05 T while the gain rises, with a time constant
+of about 4,100 symbols (see "Recovery after a jump"), so the lock sample
+comes late, set by the gain and not by the timing loop. Over 480 starts at A 10,
+0.45, 0.5 and 0.55 samples off (``--levels 10 --phases 0.45,0.5,0.55
+--seeds 160 --samples 8000``), the slowest lock took 678 samples. Beyond
+the stated range every start of 48 still locked at A 6.5 and 16, within
+18,041 and 5,414 samples, while at A 6 one did not lock within 20,000
+samples and at A 17 the clipped samples slowed the slowest to 13,201.
+With ``--ratio 1.1`` and 24 starts at A 8.5, 10, 11.5 and 14, the slowest
+locks took 3,273, 471, 375 and 358 samples. At ``R`` 1 + 2^-8 no start
+stayed near half a symbol, but the phase error of about 0.03 T carries the
+phase beyond 0.1 T of its final value now and then, so the lock sample
+came as late as the end of the 20,000 samples.
 
 Recovery after a jump
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2282,13 +2349,13 @@ samples more:
      - 1.0
      - 10 to 15
      - 36
-     - two slips
+     - one slip
    * - 1.03125
      - +-0.45
      - 1.0
      - 10 to 15
      - 12
-     - eight slips, and one run with a quarter of its decisions wrong
+     - seven slips
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
@@ -2350,7 +2417,8 @@ cases. Every cycle it compares ``sym_valid``, ``sym_q``, ``sym_e``,
      - 5,000
      - 13 loads while running, while disabled and while frozen, every
        accumulator at both limits, the step clamped at both ends, backward
-       wraps, and a reset in mid-traffic
+       wraps, five moves of the hang-up detector, and a reset in
+       mid-traffic
    * - ``latency``
      - 3,000
      - six copies of the design beside the compared one, each given one
@@ -3456,6 +3524,12 @@ Cases
    * - ``jump_beyond``
      - 6,500
      - as ``jump``, with track 0 jumping by 0.45 T, for the bad case
+   * - ``acquire``
+     - 8,000
+     - ``R`` 1.03125 and every shift at its reset value, amplitude 11.5,
+       noise of one ADC step, the first symbols 0.40 to 0.72 samples off
+       over the tracks, 6,000 bits before the only mark; a recovery window
+       at row 500 with no jump
 
 The signal has an amplitude of 10 ADC steps, and the noise is Gaussian
 with 0.8 steps of standard deviation unless the table gives another figure.
@@ -3589,6 +3663,11 @@ which fails on track 0 with 1,348 errors, the first
 ``track 0: decision 3188 is not the bit sent``. It is run by hand with the
 bench that sign-off builds, because a failing run cannot stand in the
 sign-off list.
+
+``+test=jump +jump_case=acquire`` checks acquisition from reset with the
+jump run's checks. Its tracks start where the timing detector also
+balances half a symbol away (see "Timing loop"), at a level above the test
+level, and every decision after each track's mark must be the bit sent.
 
 Each review finding that the bench does not cover is covered elsewhere, as
 the design review lists: the loop latency (R3, S2) by the front end's
