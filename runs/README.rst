@@ -278,3 +278,13 @@ yet.
      - 0 cells changed, VDD and VSS rerouted; top drop fed at the taps VDD
        0.980%, VSS 0.962% (shift 0.797%, 0.895%); releases 1.0 to 1.2
        rebuilt with run 23's MD5 sums
+   * - `26 <26_acquisition.rst>`_
+     - ``rdc_frontend``
+     - synthesis of the unit alone, with the hang-up detector that ends a
+       false lock near half a symbol
+     - +0.047 (estimate)
+     - 0
+     -
+     -
+     -
+     - 8,543 cells, 100,872 um2 (8,485 and 99,689 before)
