@@ -92,7 +92,7 @@
       "+test=valid",
       "+test=flutter",
       "+test=jump",
-      "+test=jump +jump_case=long_runs"
+      "+test=jump +jump_case=acquire"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,7 +71,9 @@
       "+test=bist",
       "+test=valid",
       "+test=flutter",
-      "+test=deskew"
+      "+test=deskew",
+      "+test=jump +jump_case=long_runs",
+      "+test=jump +jump_case=acquire"
     ]
   },
   "spec": "doc/specification.rst",
