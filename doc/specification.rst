@@ -3574,13 +3574,19 @@ Cases
        and its amplitude steps by 0.9, 1.0 or 1.1
    * - ``jump_beyond``
      - 6,500
-     - as ``jump``, with track 0 jumping by 0.45 T, for the bad case
+     - as ``jump``, with track 0 jumping by a whole symbol, for the bad case
    * - ``acquire``
      - 8,000
      - ``R`` 1.03125 and every shift at its reset value, amplitude 11.5,
        noise of one ADC step, the first symbols 0.40 to 0.72 samples off
        over the tracks, 6,000 bits before the only mark; a recovery window
        at row 500 with no jump
+   * - ``long_runs``
+     - 6,000
+     - ``R`` 1.03125, amplitude 10 with no noise, 3,000 bits before the only
+       mark, then 300 random bits and six runs of 14, 18, 22, 26, 30 and 33
+       ones on one interleave, each followed by 300 random bits; a recovery
+       window at row 600 with no jump
 
 The signal has an amplitude of 10 ADC steps, and the noise is Gaussian
 with 0.8 steps of standard deviation unless the table gives another figure.
@@ -3701,6 +3707,18 @@ Runs
        breaks the rule. At least 1,000 decisions of every track must
        follow the window (2,405 to 2,658 came).
      - V1
+   * - ``jump``, case ``acquire``
+     - As ``jump`` with no jump. Every track starts from reset where the
+       timing detector also balances half a symbol away (see "Timing
+       loop"), at 1.15 times the test level, and every decision after its
+       mark must be the bit sent.
+     -
+   * - ``jump``, case ``long_runs``
+     - As ``jump`` with no jump and no noise. After the mark every track
+       meets six runs of 14 to 33 ones on one interleave, and every
+       decision must be the bit sent. Only the partition's list runs it,
+       because the top's list holds the twelve runs that sign-off allows.
+     -
 
 A register reset keeps each track's timing and adaptation state, and the
 bench's rows start again from the first, so after the mid-traffic register
@@ -3715,11 +3733,6 @@ which fails on track 0 with 1,348 errors, the first
 bench that sign-off builds, because a failing run cannot stand in the
 sign-off list.
 
-``+test=jump +jump_case=acquire`` checks acquisition from reset with the
-jump run's checks. Its tracks start where the timing detector also
-balances half a symbol away (see "Timing loop"), at a level above the test
-level, and every decision after each track's mark must be the bit sent.
-
 Each review finding that the bench does not cover is covered elsewhere, as
 the design review lists: the loop latency (R3, S2) by the front end's
 unit bench, the single-track sizing (R13) by elaboration, and the floorplan,
@@ -3728,9 +3741,11 @@ at -O1, as sign-off builds the bench, the ten runs before ``jump`` take
 6.6 s of processor time, of which BIST takes 2.8 s, and ``jump`` takes 0.3 s.
 
 The partition is tested where it stands, in this bench. Its design
-description runs seven of the eleven runs (``workload``, ``resets`` with seed
-5, ``settings``, ``bist``, ``valid``, ``flutter`` and ``deskew``), which
-reach its settings control, BIST port and resets.
+description runs nine runs (``workload``, ``resets`` with seed 5,
+``settings``, ``bist``, ``valid``, ``flutter``, ``deskew`` and the cases
+``long_runs`` and ``acquire`` of ``jump``), which reach its settings
+control, BIST port and resets, its detector's readout and its timing loop's
+hang-up detector.
 
 Mutants
 ~~~~~~~

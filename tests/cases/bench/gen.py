@@ -449,8 +449,8 @@ def cases():
     skew[5] = 8192
     found["deskew"] = base_case(12500, 15, skew, 9000, 2, realign=True)
     # Phase jumps of up to a fifth of a symbol, with amplitude steps of 10%,
-    # at the top of the ratio's range; jump_beyond gives track 0 a jump of
-    # 0.45 symbol, which the rule does not cover, for the check's bad case.
+    # at the top of the ratio's range; jump_beyond gives track 0 a jump of a
+    # whole symbol, which the rule does not cover, for the check's bad case.
     jumps = {0: (0.2, 1.0), 1: (-0.2, 1.0), 2: (0.2, 0.9), 3: (-0.2, 0.9),
              4: (0.2, 1.1), 5: (-0.2, 1.1), 6: (0.15, 0.9), 7: (-0.15, 1.1)}
     skew = spread(300)
@@ -465,7 +465,7 @@ def cases():
                                  start=[0.40, 0.45, 0.50, 0.55, 0.60, 0.64, 0.68, 0.72],
                                  jump={"sample": 500, "tracks": {t: (0.0, 1.0) for t in range(TRACKS)}})
     found["jump_beyond"] = base_case(6500, 16, skew, 4200, 1, ratio=1.10, ratio_register=0x1199A,
-                                     jump={"sample": 3000, "tracks": {**jumps, 0: (0.45, 1.0)},
+                                     jump={"sample": 3000, "tracks": {**jumps, 0: (1.0, 1.0)},
                                            "beyond": True})
     # Noise-free runs of 14 to 33 ones on one interleave after the mark. A
     # window early in the lock bits, with no jump, lets the jump run compare
