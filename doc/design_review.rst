@@ -1067,7 +1067,8 @@ raised the case below. It is kept here with the review's own rows.
        jump further than that, so ``resets`` still restarts at the hold row.
      - bench ``resets`` (restart at the hold row); bench ``jump``: every
        decision outside the recovery window against the bit sent. With
-       track 0 jumping 0.45 T (``+jump_case=jump_beyond``) it fails
+       track 0 jumping a whole symbol (``+jump_case=jump_beyond``) it
+       fails
    * - V2
      - The four-state run after both resets on the final netlists leaves
        ``scan_out`` bits 3, 8, 13 and 15 X for the whole run and bit 19
@@ -1182,3 +1183,93 @@ what became of them:
      - runs/21 records them.
      - runs/21
 
+Detector readout and hang-up detector (release 2.0)
+---------------------------------------------------
+
+A fresh review of the changed plan (the specification's track pipeline,
+detector and front end sections and the interface's operating conditions
+and recovery rule, with the readout from the best state and the hang-up
+detector as first written) worked the readout bit by bit in a model of its
+own made from the text, and the hang-up detector with a rough slicer model
+of the test signal. It found the readout sound: 38 symbols, the metrics and
+survivors of one edge, the 12-bit modulo compares and the fill counter, on
+random data and runs of 13 to 100 ones on one interleave. Its faults and
+what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A move of half a symbol on a locked loop takes it from 0.07 T to
+       0.57 T, past the half-symbol point, so it can slip. Isolated sign
+       errors (16 in a window give 32 breaks) or a dropout can reach the
+       limit on a locked track.
+     - serious
+     - None in the design. In the model a dropout of 600 samples to 0.5
+       or 0.6 of the amplitude slipped the same runs with and without the
+       detector (4 and 5 of 6), which moved the phase in 1 of those 12
+       runs; at 0.8 and without a dropout nothing moved or slipped. Bursts
+       of isolated errors were not run. Open.
+     - ``python3 tests/cases/frontend/dropout.py`` (runs/26)
+   * - D2
+     - The limit of 32 breaks in 512 symbols lies between the locked
+       loop's worst of 12 in 256 and the hung loop's least of 15 in 256,
+       with little margin either side.
+     - serious
+     - None in the design. Every start of the acquisition runs locked
+       (48 at each level from A 8.5 to 14, 480 at A 10 near half a
+       symbol, 24 at each of four levels at R 1.0625 and 1.10), and 62
+       locked runs of 40,000 samples moved no phase after the first 530
+       samples. A histogram of breaks in the detector's own windows was
+       not made.
+     - ``tests/cases/frontend/acquire.py`` (runs/26)
+   * - D3
+     - The recovery rule named no signal level, yet a step of 10% from
+       the lowest level of the acquisition range lies below the runs'
+       levels.
+     - major
+     - The interface says the rule rests on runs at the test level.
+     - interface, "Recovery after a jump"
+   * - D4
+     - The partition holds far more cells than the planned 28,000.
+     - minor
+     - Kept deviation, with the count of this release's synthesis.
+     - README, runs/28
+   * - D5
+     - The search loads the path metric registers, which slowed the ACS
+       loop to -0.01 ns in the synthesis estimate, with no latency left
+       for another register.
+     - major
+     - None needed: the partition's layout meets setup at sign-off.
+     - partition sign-off, runs/28
+   * - D6
+     - The acquisition time had no criterion, and was run at two ratios
+       only.
+     - minor
+     - The interface gives the criterion, and R 1.0625 was run.
+     - interface, "Operating conditions"; runs/26
+   * - D7
+     - The hang-up detector's behaviour with ``enable`` low, under freeze,
+       on a setting load and after reset was not given, and "modulo 512
+       from reset" read against the restart after a move.
+     - minor
+     - Stated in the specification.
+     - specification, "Timing loop"; front-end unit bench (``load``,
+       ``freeze``)
+   * - D8
+     - The track pipeline table gave the readout as two registers where
+       three follow bit 29.
+     - minor
+     - The table gives the search's two and ``dec_bit``.
+     - specification, "Track pipeline"
+   * - D9
+     - ``|D|`` can reach 832, not only stay below it.
+     - minor
+     - Text says at most 832.
+     - specification, "Branch metrics"

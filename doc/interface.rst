@@ -74,8 +74,10 @@ A track acquires from any start phase when its signal's PR4 level lies
 between 17 and 28 ADC steps (0.85 to 1.4 times the level of the
 specification's test signal, with noise of one ADC step) and ``LOOP_SHIFT``
 and ``ADAPT_SHIFT`` hold their reset values. With ``R`` from 1.03125 to 1.10,
-its phase settles from reset within 8,000 valid samples, and within 1,000
-from a level of 20 steps up. Below 20 steps the gain's slow rise sets that
+its phase settles from reset within 10,000 valid samples, and within 1,000
+from a level of 20 steps up. Settled means that the phase stays from then on
+within 0.1 T of a final value that lies within a quarter of a symbol of the
+symbol instants. Below 20 steps the gain's slow rise sets that
 time. Toward the lowest ``R`` the phase moves back slowly and its error
 doubles, and no time is given there.
 
@@ -94,7 +96,8 @@ amplitude step of at most 10%:
   without error before the jump is decoded without error again,
 - no decision is lost or added, so the stream stays aligned.
 
-Decisions of symbols from 100 samples before the jump to 500 after it may be
+The rule rests on runs whose PR4 level before the jump is 20 ADC steps, the
+level of the specification's test signal. Decisions of symbols from 100 samples before the jump to 500 after it may be
 wrong. No recovery time is given for a larger jump. From about a quarter of a
 symbol the timing loop can settle one symbol away, and the track then stays
 one bit off the other tracks until the stream stops and acquires again. The

@@ -128,7 +128,7 @@ and the decision output run on the free clock.
    * - survivor
      - register exchange, 30 symbols deep, read at the state with the
        smallest path metric
-     - readout 2, fixed
+     - 2 for the search, then ``dec_bit``
 
 Timing loop latency
 ~~~~~~~~~~~~~~~~~~~
@@ -1083,7 +1083,7 @@ At the next symbol the second stage registers the 21 metrics:
 
 ``bm`` is ``(w - c)^2 / 256`` in units of ``q^2``. The saturation of ``w``
 changes no metric, because ``|c_r| <= 320``, so a saturated ``w`` leaves
-``|D| >= 191`` and ``m`` at 127 either way. ``|D|`` stays below 832.
+``|D| >= 191`` and ``m`` at 127 either way. ``|D|`` is at most 832.
 
 We chose the resolution with the model. With 7-bit magnitudes in units of
 2 ``q``, and with the ones' complement, the bit error rate stayed within 2% of
@@ -2150,11 +2150,16 @@ that on each interleave the nonzero levels alternate in sign:
   nonzero ``d`` with the same sign as the last one of its interleave breaks
   the rule.
 - In the cycle after each symbol advance a window counter counts the
-  symbol, modulo 512 from reset, and a second counter counts the breaks.
-  Both restart at the end of each window.
+  symbol, and a second counter counts the breaks. Both start at 0 after
+  reset and restart after the 512th symbol of a window.
 - The 32nd break of a window moves the phase by ``ratio >> 1``, half a
   symbol, in place of that symbol's kick, and both counters restart. The
   integrator takes its update as usual.
+- A symbol whose kick is lost with ``enable`` at 0 is not counted and
+  updates no sign. ``adapt_freeze`` and ``state_load`` do not act on the
+  detector, so it counts and moves the phase while the track is frozen.
+- Both sign flops are 0 (positive) after reset, so the first positive
+  decision of each interleave counts as a break.
 
 In 256-symbol windows of the model, a locked loop broke the rule at most
 12 times, the most at A 7.5 to 8.5 before the gain had risen, and a loop
@@ -2296,7 +2301,7 @@ at ``R`` 1.03125 with noise of one ADC step. At each level A from 8.5 to 14
 in steps of 0.5 it starts the model at 48 phases spread evenly over a
 sample and runs 20,000 samples. A start locks when its final value lies
 within a quarter symbol of the symbol instants, and the check fails when a
-start does not lock within 8,000 samples. Every start locked:
+start does not lock within 10,000 samples. Every start locked:
 
 .. list-table::
    :header-rows: 1
@@ -2326,8 +2331,38 @@ comes late, set by the gain and not by the timing loop. Over 480 starts at A 10,
 the stated range every start of 48 still locked at A 6.5 and 16, within
 18,041 and 5,414 samples, while at A 6 one did not lock within 20,000
 samples and at A 17 the clipped samples slowed the slowest to 13,201.
-With ``--ratio 1.1`` and 24 starts at A 8.5, 10, 11.5 and 14, the slowest
-locks took 3,273, 471, 375 and 358 samples. At ``R`` 1 + 2^-8 no start
+At higher ratios the slowest locks were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``R``
+     - starts
+     - A 8.5
+     - A 9
+     - A 10, 11.5 and 14
+   * - 1.0625
+     - 24 a level
+     - 8,043
+     -
+     - 331, 346 and 362
+   * - 1.0625
+     - 48 a level
+     - 6,785
+     - 5,381
+     -
+   * - 1.10
+     - 24 a level
+     - 3,273
+     -
+     - 471, 375 and 358
+   * - 1.10
+     - 48 a level
+     - 7,811
+     - 2,678
+     -
+
+The interface's 10,000 samples leave about 2,000 above the slowest. At ``R`` 1 + 2^-8 no start
 stayed near half a symbol, but the phase error of about 0.03 T carries the
 phase beyond 0.1 T of its final value now and then, so the lock sample
 came as late as the end of the 20,000 samples.

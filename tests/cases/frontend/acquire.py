@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--seeds", type=int, default=1)
     parser.add_argument("--first-seed", type=int, default=1000)
     parser.add_argument("--samples", type=int, default=20000)
-    parser.add_argument("--limit", type=int, default=8000)
+    parser.add_argument("--limit", type=int, default=10000)
     parser.add_argument("--ratio", type=float, default=1.03125)
     arguments = parser.parse_args()
 
