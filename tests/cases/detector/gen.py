@@ -41,10 +41,12 @@ def pack(values):
 class Stimulus:
     """Per-cycle inputs of one test; `run` adds the model's outputs."""
 
-    def __init__(self, rng, length, snr_db=13.0, ar=(0.6, -0.3), bits=None):
+    def __init__(self, rng, length, snr_db=13.0, ar=(0.6, -0.3), bits=None, samples=None):
         self.rng = rng
         self.sent = bits
-        if bits is None:
+        if samples is not None:
+            self.q, self.e, self.d = sliced(samples)
+        elif bits is None:
             _, q, e, d = model.pr4_symbols(rng, 1, length, snr_db, *ar)
             self.q, self.e, self.d = q[0], e[0], d[0]
         else:
@@ -80,6 +82,13 @@ class Stimulus:
             values.update(dec_bit=seen["dec_bit"][0], dec_valid=seen["dec_valid"], pred_state=seen["pred_state"][0])
             words.append(pack(values))
         return words
+
+
+def sliced(samples):
+    """Errors and decisions of given gain outputs, as the slicer makes them."""
+    q = np.asarray(samples, dtype=np.int64)
+    d = np.where(q > 64, 1, np.where(q < -64, -1, 0))
+    return q, q - 128 * d, d
 
 
 def random_state(rng, extreme=False):
@@ -177,8 +186,32 @@ def long_runs(rng):
     return stimulus
 
 
+def close_metrics(rng):
+    """Hand-made samples that leave the best state one unit ahead of states whose survivors differ from its own."""
+    # With the taps at 0 each interleave is a dicode channel of its own. A
+    # sample of 63 or 64 lies on the boundary between levels 0 and 128, so it
+    # leaves that interleave's paths of all zeros and all ones one unit apart,
+    # and the zeros after it keep both for longer than the survivors. The last
+    # sample of an episode, on the other interleave, puts the best state's
+    # pair neighbour 1 unit (63) or 64 units (128) behind it, while a state on
+    # the first interleave's other path lies 1 unit behind.
+    samples = [0] * 40
+    for index in range(32):
+        ones_ahead = index % 2 == 0
+        samples += [128, 128, -128, -128, 0, 0]
+        # each pair adds 1 to the metrics compared, so the episodes step through their low bits
+        samples += [16, 0] * (index // 2 % 8)
+        samples += [0, 64 if ones_ahead else 63]
+        samples += [0] * 34
+        samples += [63 if ones_ahead else 128, 0, 0, 0, 0, 0]
+    stimulus = Stimulus(rng, len(samples), samples=samples)
+    for _ in range(len(samples)):
+        stimulus.symbol(adapt_freeze=1)
+    return stimulus
+
+
 TESTS = {"basic": basic, "sparse": sparse, "freeze_load": freeze_load, "resets": resets, "extremes": extremes,
-         "long_runs": long_runs}
+         "long_runs": long_runs, "close_metrics": close_metrics}
 
 
 def write(name, words):
