@@ -9,7 +9,8 @@ EQUIVALENCE_THREADS ?= 2
 # chain tails
 UNGATED_TOP_NETLIST := $(FLOW_BUILD)/annecy_rdc/results/ihp-sg13g2/annecy_rdc/modes_hold/6_final.v
 
-.PHONY: scan-shift netlist-bist netlist-bist-top-rtl xcheck-rtl netlist-xcheck loop-latency equivalence sim-checks sim-bad-cases
+.PHONY: scan-shift netlist-bist netlist-bist-top-rtl xcheck-rtl netlist-xcheck loop-latency equivalence sim-checks sim-bad-cases \
+  unit-benches
 scan-shift:
 	$(SCAN_SHIFT) rdc_pair
 	$(SCAN_SHIFT) annecy_rdc
@@ -68,3 +69,13 @@ sim-bad-cases:
 	  ! cmp -s $$top $(BUILD)/checks_sim/cases/pair0_test_mode_low.v
 	! $(EQUIVALENCE) annecy_rdc --test-mode-free --netlist $(BUILD)/checks_sim/cases/pair0_test_mode_low.v \
 	  --threads $(EQUIVALENCE_THREADS)
+
+# UNIT BENCHES
+# The front end's script writes its build log beside its build folder
+# without creating the parent, so the parent is made here.
+unit-benches:
+	@mkdir -p $(BUILD)/front
+	@failed=0; \
+	tests/cases/frontend/run.sh || failed=1; \
+	tests/cases/detector/run.sh || failed=1; \
+	exit $$failed
