@@ -28,6 +28,7 @@ help:
 	@echo "  signoff-release-1.1, -1.2: earlier releases' sign-off runs; handoff: the release's views"
 	@echo "recommended-rules GDS=...: the kit's recommended TopMetal rules; metal-only-check; current-density"
 	@echo "own-checks sim-checks ir-shift ir-maps test-windows pictures, and their *-bad-cases"
+	@echo "unit-benches: the front end's and the detector's unit benches"
 	@echo "pictures: both final layouts coloured by unit, into doc/img"
 
 # SOURCES
@@ -137,7 +138,7 @@ stamp = $(STAMPS)/$(1)$(if $(shell $(ROOT)/scripts/stamp.sh $(STAMPS)/$(1) $(if 
 FLOORPLAN_SCRIPTS           := flow/floorplan.py flow/hooks/floorplan.tcl flow/hooks/tracks.tcl \
                                 flow/hooks/fastroute.tcl flow/scan_swap.tcl
 FLOORPLAN_SCRIPTS_rdc_pair   := flow/pdn_pair.tcl
-FLOORPLAN_SCRIPTS_annecy_rdc := flow/pdn_top.tcl flow/pdn_top_straps.tcl
+FLOORPLAN_SCRIPTS_annecy_rdc := flow/pdn_top.tcl flow/pdn_top_straps.tcl flow/annecy_rdc/pin_places.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/hooks/port_buffers.tcl
 PLACE_SCRIPTS_annecy_rdc :=
 CTS_SCRIPTS       := flow/hooks/post_cts.tcl flow/clock_root.tcl flow/sram_clock_tap.tcl flow/sram_clock.tcl

@@ -71,7 +71,7 @@ step "partition bench, coverage and mutants" finish $pair_function build/ci/rdc_
 # Equivalence has a step of its own, so the simulations are named one by one
 # instead of sim-checks, which would prove it a second time.
 step "layout flow and its checks" make --no-print-directory ci-flow
-step "netlist simulations and loop latency" make -k --no-print-directory loop-latency scan-shift netlist-bist
+step "netlist simulations, loop latency and unit benches" make -k --no-print-directory loop-latency scan-shift netlist-bist unit-benches
 step "equivalence of the last netlist" make --no-print-directory equivalence
 
 echo "$passed passed, $failed failed"
