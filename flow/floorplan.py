@@ -26,6 +26,7 @@ SNAP_ALLOWANCE_UM2 = 0.06e6   # what snapping to rows and sites may add
 SRAM_COEF = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SRAM_PRED = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SRAM_DESKEW = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+RELEASED_PINS = Path(__file__).resolve().parent / "annecy_rdc" / "pin_places.tcl"
 PAIRS = 4
 
 # PARTITION MARGIN (um)
@@ -483,6 +484,10 @@ def top_tcl(plan):
 
 
 def top_pins(plan):
+    # A released top keeps its signal pins where the chip meets them
+    if RELEASED_PINS.exists():
+        return RELEASED_PINS.read_text()
+
     margin = TOP_MARGIN_X
     width, height = plan["top"]["die_width"], plan["top"]["die_height"]
     pairs, _, x_sram = top_places(plan)
