@@ -204,6 +204,17 @@ def close_metrics(rng):
         samples += [0, 64 if ones_ahead else 63]
         samples += [0] * 34
         samples += [63 if ones_ahead else 128, 0, 0, 0, 0, 0]
+
+    # In the second set the 64 puts the first interleave's ones 1 unit ahead,
+    # and a 128 and a -128 on the other interleave then leave state 14 best,
+    # with state 4 on the zeros 1 unit behind as its group's winner. Zero to 15
+    # pairs of 16s give state 4's metric each value of its low four bits there.
+    for pairs in range(16):
+        samples += [128, 128, -128, -128, 0, 0]
+        samples += [16, 0] * pairs
+        samples += [0, 64]
+        samples += [0] * 34
+        samples += [128, 0, -128, 0, 0, 0, 0, 0, 0, 0]
     stimulus = Stimulus(rng, len(samples), samples=samples)
     for _ in range(len(samples)):
         stimulus.symbol(adapt_freeze=1)
