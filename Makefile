@@ -584,6 +584,7 @@ define flow_check
 	$(PYTHON) scripts/check_flow.py $(1) --report $(FLOW_BUILD)/$(1)/flow_checks.rpt \
 	  --sram $(FLOW_BUILD)/$(1)/sram_clock.rpt --drc $(call check_dir,$(1),reports)/5_route_drc.rpt \
 	  --clock $(FLOW_BUILD)/$(1)/clock_latency.rpt $(2) \
+	  $(if $(filter modes,$(call check_variant,$(1))),--variant modes) \
 	  --logs $(call logs_dir,$(1))/1_synth.log $(wildcard $(call check_dir,$(1),logs)/4_1_cts.log) \
 	  --pending signoff/pending
 endef

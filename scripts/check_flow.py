@@ -140,9 +140,12 @@ def main():
     parser.add_argument("--clock-name", default="clk_sample", help="the sample clock's name at this level")
     parser.add_argument("--block-clock", type=Path, help="a hardened block's clock arrival report")
     parser.add_argument("--pending", default=Path("signoff/pending"), type=Path)
+    parser.add_argument("--variant", help="the flow variant whose stage is checked; its keys name it as "
+                                          "sign-off names that variant's runs, LEVEL-VARIANT")
     arguments = parser.parse_args()
 
-    check = Check(arguments.level, read_pending(arguments.pending))
+    name = f"{arguments.level}-{arguments.variant}" if arguments.variant else arguments.level
+    check = Check(name, read_pending(arguments.pending))
     try:
         counts, objects = read_counts(arguments.report)
         stage = counts["stage"]
