@@ -24,7 +24,10 @@ the release 1.2 run (``runs/23_hold_by_mode.rst``). Release 1.3 changes
 only the top's north supply buses, the VSS taps' paths to their bus and
 their TopVia2 arrays, and moves the drop analysis's feed points to the
 taps; see "Release 1.3" and the run records ``runs/24_north_buses.rst``
-and ``runs/25_vss_tap_paths.rst``.
+and ``runs/25_vss_tap_paths.rst``. Release 2.0 changes the partition's RTL and lays
+out both levels again by the same flow, with release 1.3's outline and
+signal pins; every view is new, and the figures that moved are listed under
+"Release 2.0", from ``runs/28_release_2_0.rst``.
 
 Views
 -----
@@ -726,3 +729,77 @@ tap left open raises the drop of its neighbours, and the analysis does not
 cover that. Current densities stay within the technology LEF's limits
 (``make current-density``): the worst are 3.664 mA/um on a VSS tap's TopMetal2 path (limit 16), 2.061 mA/um on the TopMetal1 underpass of VSS tap 4 (limit 15) and 3.257 mA a cut on TopVia2 (limit 10).
 
+Release 2.0
+-----------
+
+Release 2.0 changes the partition's RTL in two places: the detector reads
+its decisions from the state with the smallest path metric, and the timing
+loop has a hang-up detector that ends a false lock near half a symbol. The
+interface states the range of signal levels over which a track acquires and
+the time it takes ("Operating conditions"). Both levels are laid out again
+by release 1.3's flow, with the top's hold repaired by mode, its timing ECO,
+its scan output gates and its north buses as in release 1.3.
+
+For the integrator:
+
+- The outline, the supply taps and every signal pin keep release 1.3's
+  layer, size and place, so the chip's wiring to the block does not move.
+- Every hand-off view is new: netlists, Liberty, SPEF, SDC, both GDS and
+  the LEF, whose pins and outline equal release 1.3's. The Liberty views
+  keep 888 port arcs.
+- The sample clock's insertion grew, so the ADCs and the formatter must be
+  clocked later to keep the port budgets (see "Clocks"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - source
+   * - ``clk_sample``, mean arrival at the top's registers
+     - 4.923 ns
+     - 3.094 ns
+     - 2.087 ns
+     - sign-off, run 28
+   * - ``clk_reg``, mean arrival
+     - 4.674 ns
+     - 2.943 ns
+     - 2.023 ns
+     - sign-off, run 28
+   * - ``scan_clk[0]`` in shift and capture, mean arrival
+     - 4.791 ns
+     - 3.004 ns
+     - 2.033 ns
+     - sign-off, run 28
+   * - ``clk_sample`` insertion over both levels (latest register)
+     - 4.982 ns
+     -
+     - 2.140 ns
+     - own checks, run 28
+   * - ``clk_sample`` skew over 24,001 registers of both levels
+     - 0.379 ns
+     -
+     - 0.143 ns
+     - own checks, run 28
+   * - SRAM clocks, left out of the skew
+     - 3.166 to 3.775 ns
+     -
+     - 1.315 to 1.669 ns
+     - own checks, run 28
+
+In shift the groups hold 3,538 flops (group 0) and 5,270 (each partition),
+and the least gap between edges of different groups at the flops is
+2.642 ns slow and 2.810 ns fast. Group 0 rises at the flops from 4.471 to
+5.148 ns slow and 1.886 to 2.191 ns fast, and each partition's group 3.9 to
+4.1 ns after the one before.
+
+The drop, fed at the tap pins, reads VDD 1.024% / VSS 0.992% in the
+functional workload (296.9 mW) and 0.906% / 0.896% in the shift workload
+(249.9 mW), against 1.12%. The current density check of the supply wires
+holds one open item, two VDD Metal1 segments beside a port buffer in the
+west strip that it judges at the layer's minimum width (1.016 mA/um against
+1); the worst elsewhere are 3.795 mA/um on TopMetal2, 2.393 mA/um on
+TopMetal1 and 3.393 mA a cut on TopVia2. The top's hold cells fell to 45
+(0.16% of its cell area).

@@ -2850,8 +2850,9 @@ VSS taps are counted from the west from 0. The kit recommends 5 um of
 TopMetal2 space beside a line wider than 5 um over a parallel run of more
 than 50 um (TM2.bR). Releases 1.0 to 1.2 build the margin with
 ``flow/pdn_top_straps.tcl`` and break that rule along the whole 3,312 um of
-the buses. Release 1.3 mends it on release 1.2's final database
-(``flow/eco_north_buses.tcl``), with TopMetal2 and TopVia2 alone:
+the buses. From release 1.3 on, the bus stage mends it on the final
+database of the top with hold repaired by mode (``flow/eco_north_buses.tcl``),
+with TopMetal2 and TopVia2 alone:
 
 - The VDD bus gives up 3 um on its south edge, and the VDD taps' TopMetal2
   below their pins now ends on that edge.
@@ -2923,6 +2924,9 @@ the VSS drop of release 1.3's first layout over the top's limit.
    * - release 1.3, at the taps
      - 0.980% / 0.962%
      - 0.797% / 0.895%
+   * - release 2.0, at the taps
+     - 1.024% / 0.992%
+     - 0.906% / 0.896%
 
 Trial layouts of the same stage chose the VSS taps that get a TopMetal2
 path (runs/25; full power in ``--only levels,power,ir`` runs, shift in
@@ -3785,15 +3789,19 @@ hang-up detector.
 Mutants
 ~~~~~~~
 
-Every surviving mutant gets a better test. On the RTL of commit 60de2bc
-the top's draw catches 26 of 30 and 18 of 20 in control logic. Six stay
-alive because no test at the ports can tell them from the design:
-
-- The low bit of one multiplier input of branch metric 14 of track 5,
-  stuck at 0. The metric changes by at most 2 of 252 for an odd magnitude.
-  In the model, with noise of 5 ADC steps on the ``resets`` signal, this
-  changed the metric in 1,917 of 4,842 symbols and an add-compare-select
-  decision in 10, and no decided bit.
+Every surviving mutant gets a better test. On the RTL of release 2.0 the
+top's draw catches 26 of 30 and 18 of 20 in control logic, and the
+partition's 28 of 30 and 20 of 20. Three survivors lie in the detector's
+best-state search: bit 3 of state 4's metric stuck at 0 on one input of
+group 1's first mux (top), and bit 2 of state 11's and bit 7 of state 0's
+metric stuck at 0 in the compares of groups 2 and 0 (partition). Each
+changes a decision only where two paths stay apart for 30 symbols with
+their metrics a few units apart and a third state's survivor differs,
+which the front end's output at the ports does not make. The detector's
+unit case ``close_metrics`` places samples on the boundary between two
+levels to make exactly that, and each of the three mutated copies fails
+it while the design passes (``make unit-benches``). The other five of the
+top stay alive because no test at the ports can tell them from the design:
 - The reset of the register side's memory request. The request also falls
   through the abort, one ``clk_reg`` cycle later, because the reset clears
   the synchronized out-of-reset flag that drives the abort. The mutant is

@@ -288,3 +288,28 @@ yet.
      -
      -
      - 8,543 cells, 100,872 um2 (8,485 and 99,689 before)
+   * - `27 <27_detector_readout.rst>`_
+     - ``rdc_detector``
+     - synthesis of the unit alone, with the readout from the best state
+     - -0.95 (estimate before repair, branch metrics as before); ACS loop
+       -0.01
+     -
+     -
+     -
+     -
+     - 10,836 cells, 1,124 flops, 143,964 um2 (9,846, 1,015 and 131,159
+       before)
+   * - `28 <28_release_2_0.rst>`_
+     - both
+     - release 2.0: the partition's RTL with the best-state readout and the
+       hang-up detector, both levels laid out again with release 1.3's top
+       pins; whole sign-off of the partition and the top with record, own
+       checks, bus checks, shift drop, hand-off
+     - partition +0.349, top +0.344
+     - 0
+     - partition +0.071, top +0.040
+     - top 14,509 tracks over the adjusted capacity, none over the raw
+     - 0
+     - partition 49,227 cells, 84.6% routed; top drop fed at the taps VDD
+       1.024%, VSS 0.992% (shift 0.906%, 0.896%); current density open on
+       two Metal1 segments
