@@ -789,7 +789,8 @@ For the integrator:
      - 1.315 to 1.669 ns
      - own checks, run 28
 
-In shift the groups hold 3,538 flops (group 0) and 5,270 (each partition),
+The 20 scan chains hold 1,208 to 1,237 flops each, 24,618 in all. In shift
+the groups hold 3,538 flops (group 0) and 5,270 (each partition),
 and the least gap between edges of different groups at the flops is
 2.642 ns slow and 2.810 ns fast. Group 0 rises at the flops from 4.471 to
 5.148 ns slow and 1.886 to 2.191 ns fast, and each partition's group 3.9 to
