@@ -550,7 +550,8 @@ and everything else on the east edge.
 copies of it would carry four tracks, 12 SRAMs, a 32-bit stream and
 600 MS/s, against the eight tracks, 24 SRAMs, 64-bit stream and 1,200 MS/s
 that this specification fixes. The planned partition size is therefore
-corrected to the measured 47,448 cells.
+corrected to the measured count, 49,227 cells since the detector's
+best-state readout and the timing loop's hang-up detector (runs/28).
 
 Ports
 ~~~~~
