@@ -214,11 +214,25 @@ port arcs, within 2.2 ps of the timer in checks and earliest delays and
 content from release 1.3's, since both levels are new layouts; the signal
 pins, their layers and the outline are release 1.3's.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 9179a27, with an empty ``HOME`` and
+an empty build folder, passed 5 of 5 steps in 1,845 s. Its layout flow
+rebuilt the same final DEFs byte for byte:
+
+.. code-block:: text
+
+   a16bab5982d74a5af0bbd37d7a2a1874  rdc_pair/final.def
+   6d11047e78c35c1afacda744fefa2f7c  annecy_rdc_modes/final.def
+   31139bbc86be4f28dc34400445b96c22  annecy_rdc_buses/final.def
+
 Not run
 -------
 
-- A ``make signoff`` on a clean checkout: the figures come from this
-  build, whose partition was laid out twice with the same DEF.
+- A whole ``make signoff`` on a clean checkout: the sign-off figures come
+  from this build, whose final DEFs the clean clone's CI run rebuilt the
+  same.
 - ``signoff run --release`` on the top.
 - The base variant's routed top, its ECO and scan output stage (releases
   1.0 and 1.1), which ``make signoff`` no longer builds.
