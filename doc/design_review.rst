@@ -1222,13 +1222,15 @@ what became of them:
        loop's worst of 12 in 256 and the hung loop's least of 15 in 256,
        with little margin either side.
      - serious
-     - None in the design. Every start of the acquisition runs locked
-       (48 at each level from A 8.5 to 14, 480 at A 10 near half a
-       symbol, 24 at each of four levels at R 1.0625 and 1.10), and 62
-       locked runs of 40,000 samples moved no phase after the first 530
-       samples. A histogram of breaks in the detector's own windows was
-       not made.
-     - ``tests/cases/frontend/acquire.py`` (runs/26)
+     - None needed. In the detector's own 512-symbol windows after the
+       first 5,000 samples, 24 locked runs at each of nine levels from
+       A 8.5 to 14 broke the rule at most 4 times (median 0), and the runs
+       that stayed near half a symbol with the detector's limit out of
+       reach at least 49 times (median 64). The 256-symbol figures of the
+       text came from the first windows, before the gain had risen. Every
+       start of the acquisition runs locked.
+     - ``tests/cases/frontend/breaks.py``, ``tests/cases/frontend/acquire.py``
+       (runs/26)
    * - D3
      - The recovery rule named no signal level, yet a step of 10% from
        the lowest level of the acquisition range lies below the runs'

@@ -2162,9 +2162,12 @@ that on each interleave the nonzero levels alternate in sign:
 - Both sign flops are 0 (positive) after reset, so the first positive
   decision of each interleave counts as a break.
 
-In 256-symbol windows of the model, a locked loop broke the rule at most
-12 times, the most at A 7.5 to 8.5 before the gain had risen, and a loop
-near half a symbol 15 to 46 times. The detector works the same way in
+In the detector's own windows after the first 5,000 samples
+(``tests/cases/frontend/breaks.py``, 24 runs at each of nine levels from
+A 8.5 to 14), a locked loop broke the rule at most 4 times a window, and a
+loop held near half a symbol, with the limit out of reach, at least 49
+times. In the first windows, before the gain has risen, a locked loop at
+A 7.5 to 8.5 broke it up to 12 times in 256 symbols. The detector works the same way in
 every state of the track, so it also ends a false lock after a setting
 load, or after a stop and a jump in the signal. It has no register field
 and adds nothing to the loop's latency, because the move goes into the adder

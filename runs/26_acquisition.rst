@@ -136,6 +136,24 @@ A dropout to 0.6 of the amplitude or below slips most runs with or without
 the detector, and the one move did not change its run's outcome. Bursts of
 isolated sign errors on a locked track were not run.
 
+``tests/cases/frontend/breaks.py`` counts the breaks in the detector's own
+512-symbol windows that end after the first 5,000 samples, on 24 runs at
+each level, locked with the detector as built and held near half a symbol
+with its limit out of reach:
+
+.. code-block:: text
+
+     A     loop     runs  windows  least  median  most
+     8.5  locked     24      672      0       0     4
+    10.0  locked     24      672      0       0     1
+    10.5  hung        5      140     49      64    86
+    11.5  hung       24      672     49      64    86
+    14.0  locked     24      672      0       0     1
+    14.0  hung       24      672     49      64    85
+
+(all nine levels in the script's output; at A 8.5 to 10 no run stayed
+near half a symbol). The limit of 32 lies between the two.
+
 Not checked
 -----------
 
@@ -144,6 +162,5 @@ Not checked
 - Noise above one ADC step during acquisition, signals other than the test
   signal, and starts after a stop or a setting load at the ports (the
   model covers loads).
-- Bursts of isolated errors at lock, and a histogram of breaks in the
-  detector's own 512-symbol windows (review D1, D2).
+- Bursts of isolated errors at lock (review D1).
 - Layout and sign-off are in runs/28.
