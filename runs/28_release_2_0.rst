@@ -214,6 +214,18 @@ port arcs, within 2.2 ps of the timer in checks and earliest delays and
 content from release 1.3's, since both levels are new layouts; the signal
 pins, their layers and the outline are release 1.3's.
 
+Release run
+-----------
+
+``signoff run signoff/annecy_rdc_buses.toml --release -j 12`` on the same
+build (1,023 s):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS annecy_rdc-buses: 32 passed; not applicable: rebuilt, faults
+
 CI
 --
 
@@ -233,6 +245,5 @@ Not run
 - A whole ``make signoff`` on a clean checkout: the sign-off figures come
   from this build, whose final DEFs the clean clone's CI run rebuilt the
   same.
-- ``signoff run --release`` on the top.
 - The base variant's routed top, its ECO and scan output stage (releases
   1.0 and 1.1), which ``make signoff`` no longer builds.
