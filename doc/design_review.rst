@@ -1236,7 +1236,8 @@ what became of them:
        the lowest level of the acquisition range lies below the runs'
        levels.
      - major
-     - The interface says the rule rests on runs at the test level.
+     - The interface states the rule at PR4 levels of 17 to 28 ADC steps
+       before the jump.
      - interface, "Recovery after a jump"
    * - D4
      - The partition holds far more cells than the planned 28,000.

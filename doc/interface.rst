@@ -96,8 +96,8 @@ amplitude step of at most 10%:
   without error before the jump is decoded without error again,
 - no decision is lost or added, so the stream stays aligned.
 
-The rule rests on runs whose PR4 level before the jump is 20 ADC steps, the
-level of the specification's test signal. Decisions of symbols from 100 samples before the jump to 500 after it may be
+The rule holds at PR4 levels of 17 to 28 ADC steps before the jump.
+Decisions of symbols from 100 samples before the jump to 500 after it may be
 wrong. No recovery time is given for a larger jump. From about a quarter of a
 symbol the timing loop can settle one symbol away, and the track then stays
 one bit off the other tracks until the stream stops and acquires again. The
