@@ -92,7 +92,7 @@
       "+test=valid",
       "+test=flutter",
       "+test=jump",
-      "+test=jump +jump_case=acquire"
+      "+test=jump +jump_case=impulses"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,8 @@
       "+test=flutter",
       "+test=deskew",
       "+test=jump +jump_case=long_runs",
-      "+test=jump +jump_case=acquire"
+      "+test=jump +jump_case=acquire",
+      "+test=jump +jump_case=impulses"
     ]
   },
   "spec": "doc/specification.rst",

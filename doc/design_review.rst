@@ -1211,12 +1211,14 @@ what became of them:
        errors (16 in a window give 32 breaks) or a dropout can reach the
        limit on a locked track.
      - serious
-     - None in the design. In the model a dropout of 600 samples to 0.5
-       or 0.6 of the amplitude slipped the same runs with and without the
-       detector (4 and 5 of 6), which moved the phase in 1 of those 12
-       runs; at 0.8 and without a dropout nothing moved or slipped. Bursts
-       of isolated errors were not run. Open.
-     - ``python3 tests/cases/frontend/dropout.py`` (runs/26)
+     - A lock flag, set by a window with fewer than 16 breaks and cleared
+       by four windows in a row at the limit, holds the move off a locked
+       loop. In the model no stretch of isolated errors, burst of noise or
+       dropout moved a locked track, and a locked track that a jump left
+       near half a symbol was moved within 2,602 samples.
+     - ``tests/cases/frontend/impulses.py``, ``relock.py`` and
+       ``dropout.py``; top bench ``+test=jump +jump_case=impulses``
+       (runs/29)
    * - D2
      - The limit of 32 breaks in 512 symbols lies between the locked
        loop's worst of 12 in 256 and the hung loop's least of 15 in 256,

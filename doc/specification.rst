@@ -2151,14 +2151,18 @@ that on each interleave the nonzero levels alternate in sign:
   nonzero ``d`` with the same sign as the last one of its interleave breaks
   the rule.
 - In the cycle after each symbol advance a window counter counts the
-  symbol, and a second counter counts the breaks. Both start at 0 after
-  reset and restart after the 512th symbol of a window.
-- The 32nd break of a window moves the phase by ``ratio >> 1``, half a
-  symbol, in place of that symbol's kick, and both counters restart. The
-  integrator takes its update as usual.
+  symbol, and a second counter counts the breaks up to 32. Both start at 0
+  after reset and restart after the 512th symbol of a window.
+- A lock flag, 0 after reset, is set by a window that ends with fewer than
+  16 breaks. Four windows in a row that each reach 32 breaks clear it.
+- While the flag is 0, the 32nd break of a window moves the phase by
+  ``ratio >> 1``, half a symbol, in place of that symbol's kick, and both
+  counters restart. The integrator takes its update as usual. While the
+  flag is 1, the detector never moves the phase.
 - A symbol whose kick is lost with ``enable`` at 0 is not counted and
   updates no sign. ``adapt_freeze`` and ``state_load`` do not act on the
-  detector, so it counts and moves the phase while the track is frozen.
+  detector, so it counts, locks and moves the phase while the track is
+  frozen.
 - Both sign flops are 0 (positive) after reset, so the first positive
   decision of each interleave counts as a break.
 
@@ -2167,11 +2171,18 @@ In the detector's own windows after the first 5,000 samples
 A 8.5 to 14), a locked loop broke the rule at most 4 times a window, and a
 loop held near half a symbol, with the limit out of reach, at least 49
 times. In the first windows, before the gain has risen, a locked loop at
-A 7.5 to 8.5 broke it up to 12 times in 256 symbols. The detector works the same way in
-every state of the track, so it also ends a false lock after a setting
-load, or after a stop and a jump in the signal. It has no register field
-and adds nothing to the loop's latency, because the move goes into the adder
-input that carries the kick.
+A 7.5 to 8.5 broke it up to 12 times in 256 symbols.
+
+A stretch of isolated decision errors breaks the rule about as often as a
+hung loop, so the count of one window cannot tell them apart. The lock flag
+can, because a hung loop has no quiet window. A locked track therefore
+keeps its phase through such a stretch, and loses its lock only after four
+windows in a row at the limit (2,048 symbols). From reset the flag is 0, so
+acquisition is as fast as with the move alone. A locked track that a jump
+leaves near half a symbol clears its flag after four windows and is moved in
+the fifth. The detector has no register field and adds nothing to the
+loop's latency, because the move goes into the adder input that carries the
+kick.
 
 Adaptation
 ~~~~~~~~~~
@@ -2370,6 +2381,52 @@ The interface's 10,000 samples leave about 2,000 above the slowest. At ``R`` 1 +
 stayed near half a symbol, but the phase error of about 0.03 T carries the
 phase beyond 0.1 T of its final value now and then, so the lock sample
 came as late as the end of the 20,000 samples.
+
+``python3 tests/cases/frontend/impulses.py`` sends the locked test signal
+(A 10, noise of one ADC step, first symbols 0.2 to 0.3 samples off) at
+``R`` 1.03125, 1.0625 and 1.10 through a stretch of errors that begins
+between samples 5,000 and 5,500. A run slips when its decisions align with
+the bits sent differently before the stretch and from 600 samples after it.
+Each run is made with the front end as built and with the move out of
+reach, and the check fails if the detector moves a phase after sample
+5,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stretch
+     - runs
+     - moves
+     - slips
+     - slips without the move
+   * - +-14 steps on every tenth of 1,000 samples
+     - 30
+     - 0
+     - 0
+     - 0
+   * - +-20 steps on every tenth of 1,000 samples
+     - 30
+     - 0
+     - 0
+     - 0
+   * - full scale on every twelfth of 1,000 samples
+     - 30
+     - 0
+     - 0
+     - 0
+   * - 120 samples of uniform full-scale noise
+     - 30
+     - 0
+     - 6
+     - 6
+
+The noise leaves nothing for the loop to follow, so those six runs slip
+with or without the detector. ``python3 tests/cases/frontend/relock.py``
+locks a track at A 10, 11.5 and 14 for 4,000 samples and then jumps its
+symbol instants by 0.45, 0.5 or 0.55 T, at ``R`` 1.03125 and 1.10 (24 runs
+a level). Every run was locked at the jump, and every run left half a
+symbol within 2,602 samples of it, 25 of them by a move after the flag had
+cleared and the rest by the loop itself.
 
 Recovery after a jump
 ~~~~~~~~~~~~~~~~~~~~~
@@ -3630,6 +3687,14 @@ Cases
        mark, then 300 random bits and six runs of 14, 18, 22, 26, 30 and 33
        ones on one interleave, each followed by 300 random bits; a recovery
        window at row 600 with no jump
+   * - ``impulses``
+     - 13,300
+     - ``R`` 1.0625, noise of one ADC step, 2,500 bits before the only
+       mark; tracks 0 to 3 at amplitude 10 with the first symbols 0.2 to
+       0.3 samples off, tracks 4 to 7 at 11.5 with them 0.45 to 0.72
+       samples off; from row 5,237, +-14 steps of random sign on every
+       tenth sample for 1,000 samples, clipped to the ADC's range, and a
+       recovery window over them and the 600 samples after them
 
 The signal has an amplitude of 10 ADC steps, and the noise is Gaussian
 with 0.8 steps of standard deviation unless the table gives another figure.
@@ -3762,6 +3827,12 @@ Runs
        decision must be the bit sent. Only the partition's list runs it,
        because the top's list holds the twelve runs that sign-off allows.
      -
+   * - ``jump``, case ``impulses``
+     - As ``jump`` with no jump. Every track locks, meets the stretch of
+       impulses after its mark, and must decide every bit outside the
+       window as sent, so a track that the hang-up detector moves and
+       slips fails. Tracks 4 to 7 first acquire as in ``acquire``.
+     -
 
 A register reset keeps each track's timing and adaptation state, and the
 bench's rows start again from the first, so after the mid-traffic register
@@ -3770,7 +3841,10 @@ recovery rule covers, and in the model some tracks do not recover within
 the case. The stream's restart after a register reset is therefore checked
 at the hold row, where the samples stop and start again as a stopped tape
 does, so that the decisions after it are still the model's. The rule itself
-is checked by ``jump``. Its bad case is ``+test=jump +jump_case=jump_beyond``,
+is checked by ``jump``. On the RTL of release 2.0, whose hang-up detector
+moved locked tracks, ``impulses`` fails with 4 errors, the first
+``beat 372, track 3: byte 0x37, model 0x33 at bit 5514``, and no decision
+of tracks 0 and 3 after the window. Its bad case is ``+test=jump +jump_case=jump_beyond``,
 which fails on track 0 with 1,348 errors, the first
 ``track 0: decision 3188 is not the bit sent``. It is run by hand with the
 bench that sign-off builds, because a failing run cannot stand in the
@@ -3783,12 +3857,14 @@ clock, scan and power findings by their scripts. Built by Verilator 5.046
 at -O1, as sign-off builds the bench, the ten runs before ``jump`` take
 6.6 s of processor time, of which BIST takes 2.8 s, and ``jump`` takes 0.3 s.
 
-The partition is tested where it stands, in this bench. Its design
-description runs nine runs (``workload``, ``resets`` with seed 5,
-``settings``, ``bist``, ``valid``, ``flutter``, ``deskew`` and the cases
-``long_runs`` and ``acquire`` of ``jump``), which reach its settings
-control, BIST port and resets, its detector's readout and its timing loop's
-hang-up detector.
+The top's list runs ``impulses`` in place of ``acquire``, because it
+holds the twelve runs that sign-off allows and ``impulses`` acquires from
+starts near half a symbol as well. The partition is tested where it
+stands, in this bench. Its design description runs ten runs
+(``workload``, ``resets`` with seed 5, ``settings``, ``bist``, ``valid``,
+``flutter``, ``deskew`` and the cases ``long_runs``, ``acquire`` and
+``impulses`` of ``jump``), which reach its settings control, BIST port and
+resets, its detector's readout and its timing loop's hang-up detector.
 
 Mutants
 ~~~~~~~

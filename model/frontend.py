@@ -11,6 +11,8 @@ WRAP_LIMIT = 1 << 14         # a quarter sample
 ADAPTED_ACC_W = 18           # adapted taps stay within +-0.5
 HANG_WINDOW = 512            # symbols
 HANG_LIMIT = 32              # rule breaks in one window that move the phase
+LOCK_LIMIT = 16              # fewer breaks in a window mark the loop as locked
+UNLOCK_WINDOWS = 4           # windows at HANG_LIMIT in a row that clear the lock
 GAIN_ACC_MAX = (1 << 16) - 1
 
 # Reset values of the live state
@@ -118,6 +120,9 @@ class FrontEnd:
         self.polarity = [0, 0]            # last nonzero decision of each interleave, 1 if negative
         self.window = 0
         self.breaks = 0
+        self.full = 0
+        self.locked = 0
+        self.hung_windows = 0
         self.coef = list(RESET_COEF)
         self.gain = RESET_GAIN
         self.lol = 0
@@ -170,25 +175,43 @@ class FrontEnd:
 
         # HANG-UP DETECTOR
         # On each interleave the nonzero PR4 levels alternate in sign, so a
-        # repeated sign is a decision error. Many of them in one window mean
-        # that the loop sits near half a symbol, where the timing detector
-        # has no slope, and the phase then moves by half a symbol instead of
-        # the kick.
+        # repeated sign is a decision error. Many of them in one window of an
+        # unlocked loop mean that it sits near half a symbol, where the timing
+        # detector has no slope, and the phase then moves by half a symbol
+        # instead of the kick. A locked loop only counts them, and a run of
+        # such windows clears the lock.
         polarity_next = list(self.polarity)
         window_next = self.window
         breaks_next = self.breaks
+        full_next = self.full
+        locked_next = self.locked
+        hung_next = self.hung_windows
         hang = False
         if correct:
             negative = 1 if self.d < 0 else 0
             rule_break = self.d != 0 and negative == self.polarity[1]
-            hang = rule_break and self.breaks == HANG_LIMIT - 1
+            at_limit = rule_break and self.breaks == HANG_LIMIT - 1
+            hang = at_limit and not self.locked
             polarity_next = [negative if self.d != 0 else self.polarity[1], self.polarity[0]]
             if hang or self.window == HANG_WINDOW - 1:
                 window_next = 0
                 breaks_next = 0
+                full_next = 0
             else:
                 window_next = self.window + 1
-                breaks_next = self.breaks + (1 if rule_break else 0)
+                if not self.full:
+                    breaks_next = self.breaks + (1 if rule_break else 0)
+                full_next = 1 if self.full or at_limit else 0
+            if self.window == HANG_WINDOW - 1 and not hang:
+                if self.full or at_limit:
+                    hung_next = self.hung_windows + 1 if self.locked else 0
+                    if hung_next == UNLOCK_WINDOWS:
+                        locked_next = 0
+                        hung_next = 0
+                else:
+                    hung_next = 0
+                    if self.breaks + (1 if rule_break else 0) < LOCK_LIMIT:
+                        locked_next = 1
         if hang:
             kick = ratio >> 1
             self.hang_count += 1
@@ -287,6 +310,9 @@ class FrontEnd:
         self.polarity = polarity_next
         self.window = window_next
         self.breaks = breaks_next
+        self.full = full_next
+        self.locked = locked_next
+        self.hung_windows = hung_next
         self.coef = coef_next
         self.gain = gain_next
         self.lol = lol_next

@@ -95,34 +95,73 @@ module rdc_timing_loop import rdc_pkg::*; (
   // HANG-UP DETECTOR
   // On each interleave the nonzero PR4 levels alternate in sign, so a
   // repeated sign is a decision error. HANG_LIMIT of them within one window
-  // of HANG_WINDOW symbols mean that the loop sits near half a symbol, where
-  // the detector has no slope, and the phase then moves by half a symbol in
-  // place of that symbol's kick.
-  localparam int HANG_WINDOW = 512;
-  localparam int HANG_LIMIT  = 32;
+  // of HANG_WINDOW symbols, while the loop is not locked, mean that it sits
+  // near half a symbol, where the detector has no slope, and the phase then
+  // moves by half a symbol in place of that symbol's kick. A window with
+  // fewer than LOCK_LIMIT breaks locks the loop, and only UNLOCK_WINDOWS
+  // windows in a row that reach HANG_LIMIT unlock it, so that a stretch of
+  // isolated errors never moves a locked loop.
+  localparam int HANG_WINDOW    = 512;
+  localparam int HANG_LIMIT     = 32;
+  localparam int LOCK_LIMIT     = 16;
+  localparam int UNLOCK_WINDOWS = 4;
 
-  logic [1:0]                       polarity;   // last nonzero sign of each interleave, 1 if negative
-  logic [$clog2(HANG_WINDOW)-1:0]   window;
-  logic [$clog2(HANG_LIMIT)-1:0]    breaks;
-  logic                             rule_break;
-  logic                             hang;
+  logic [1:0]                        polarity;      // last nonzero sign of each interleave, 1 if negative
+  logic [$clog2(HANG_WINDOW)-1:0]    window;
+  logic [$clog2(HANG_LIMIT)-1:0]     breaks;
+  logic                              full;          // the window has reached HANG_LIMIT
+  logic                              locked;
+  logic [$clog2(UNLOCK_WINDOWS)-1:0] hung_windows;
+  logic                              rule_break;
+  logic                              at_limit;
+  logic                              window_end;
+  logic [$clog2(HANG_LIMIT):0]       window_breaks;
+  logic                              hang;
 
-  assign rule_break = decision[0] & (decision[1] == polarity[1]);
-  assign hang       = correct & rule_break & (breaks == HANG_LIMIT - 1);
+  assign rule_break    = decision[0] & (decision[1] == polarity[1]);
+  assign at_limit      = rule_break & (breaks == HANG_LIMIT - 1);
+  assign window_end    = window == HANG_WINDOW - 1;
+  assign window_breaks = breaks + rule_break;
+  assign hang          = correct & at_limit & ~locked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      polarity <= '0;
-      window   <= '0;
-      breaks   <= '0;
+      polarity     <= '0;
+      window       <= '0;
+      breaks       <= '0;
+      full         <= 1'b0;
+      locked       <= 1'b0;
+      hung_windows <= '0;
     end else if (correct) begin
       polarity <= {polarity[0], decision[0] ? decision[1] : polarity[1]};
-      if (hang || window == HANG_WINDOW - 1) begin
+
+      if (hang || window_end) begin
         window <= '0;
         breaks <= '0;
+        full   <= 1'b0;
       end else begin
         window <= window + 1'b1;
-        breaks <= breaks + rule_break;
+        full   <= full | at_limit;
+        if (!full) begin
+          breaks <= breaks + rule_break;
+        end
+      end
+
+      // Lock state, judged on each whole window
+      if (window_end && !hang) begin
+        if (full || at_limit) begin
+          if (!locked || hung_windows == UNLOCK_WINDOWS - 1) begin
+            locked       <= 1'b0;
+            hung_windows <= '0;
+          end else begin
+            hung_windows <= hung_windows + 1'b1;
+          end
+        end else begin
+          hung_windows <= '0;
+          if (window_breaks < LOCK_LIMIT) begin
+            locked <= 1'b1;
+          end
+        end
       end
     end
   end

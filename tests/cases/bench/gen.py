@@ -118,6 +118,8 @@ def make_samples(case, rng):
     samples = np.stack(columns, axis=1)
     if case.get("spikes"):
         add_spikes(case, samples, instants)
+    if case.get("impulses"):
+        add_impulses(case, samples)
     return samples, sent
 
 
@@ -141,6 +143,17 @@ def add_spikes(case, samples, instants):
                 continue
             samples[index, track] = 31 if spike_rng.integers(2) else -32
             placed += 1
+
+
+def add_impulses(case, samples):
+    """A stretch of isolated impulses on every track, each of random sign and clipped to the ADC's range."""
+    spec = case["impulses"]
+    impulse_rng = np.random.default_rng(case["seed"] + 2000)
+    first = spec["sample"]
+    for track in range(TRACKS):
+        for index in range(first, first + spec["length"], spec["every"]):
+            size = spec["size"] if impulse_rng.integers(2) else -spec["size"]
+            samples[index, track] = min(max(int(samples[index, track]) + size, channel.ADC_MIN), channel.ADC_MAX)
 
 
 def make_rows(case, samples):
@@ -261,9 +274,10 @@ def recovery_windows(name, case, results):
     """Decision positions of each track's recovery window, checked on the model.
 
     Outside the window from JUMP_GUARD samples before the jump to
-    RECOVERY_SAMPLES after it, every decision must be the bit sent. Returns the
+    RECOVERY_SAMPLES (or the case's own span) after it, every decision must be the bit sent. Returns the
     info words and the sent bits at the model's decision positions."""
     jump = case["jump"]["sample"]
+    span = case["jump"].get("recovery", RECOVERY_SAMPLES)
     sent = case["jump"]["sent"]
     words = {}
     aligned = []
@@ -274,7 +288,7 @@ def recovery_windows(name, case, results):
         mark = rdc.mark_positions(result.bits, case["mark"])[0]
         offset = lead + 32 - mark
         first = int(np.searchsorted(before, jump - JUMP_GUARD)) - offset
-        resume = int(np.searchsorted(after, jump + RECOVERY_SAMPLES)) - offset
+        resume = int(np.searchsorted(after, jump + span)) - offset
         bits = [int(sent[t][p + offset]) if 0 <= p + offset < len(sent[t]) else 0
                 for p in range(len(result.bits))]
         # The stream carries only the decisions after the mark
@@ -473,6 +487,17 @@ def cases():
     found["long_runs"] = base_case(6000, 17, [0] * TRACKS, 300, 1, lock_bits=3000, phase=(0.2, 0.3),
                                    channel={"amplitude": 10.0, "noise": 0.0}, runs=[14, 18, 22, 26, 30, 33],
                                    jump={"sample": 600, "tracks": {}})
+    # A stretch of 1,000 samples with +-14 steps on every tenth, after the
+    # mark and once every track is locked. Tracks 0 to 3 carry the test
+    # signal from first symbols 0.2 to 0.3 samples off; tracks 4 to 7 first
+    # acquire at A 11.5 from starts near half a symbol. The window covers the
+    # stretch and the 600 samples after it.
+    found["impulses"] = base_case(13300, 18, [0] * TRACKS, 10500, 1, lock_bits=2500, ratio=1.0625,
+                                  ratio_register=0x11000, channel={"amplitude": 10.0, "noise": 1.0},
+                                  per_track={t: {"amplitude": 11.5} for t in range(4, TRACKS)},
+                                  start=[0.20, 0.23, 0.27, 0.30, 0.45, 0.55, 0.64, 0.72],
+                                  impulses={"sample": 5237, "length": 1000, "every": 10, "size": 14},
+                                  jump={"sample": 5237, "recovery": 1600, "tracks": {}})
     return found
 
 

@@ -19,13 +19,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 
 from model import channel, frontend  # noqa: E402
 
+BUILT_LIMIT = frontend.HANG_LIMIT
+
 RATIO = 1.03125
 
 
 def run(job):
     level, offset, seed, samples, settle, hang = job
-    if not hang:
-        frontend.HANG_LIMIT = 1 << 30
+    # A pool worker runs many jobs, so the limit is set for each one
+    frontend.HANG_LIMIT = BUILT_LIMIT if hang else 1 << 30
     signal = channel.generate(samples, seed=seed, ratio=RATIO, phase=3.0 * RATIO - 3.0 + offset,
                               amplitude=level, noise=1.0)
     front = frontend.FrontEnd()

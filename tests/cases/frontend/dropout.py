@@ -20,6 +20,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 
 from model import channel, frontend, recovery  # noqa: E402
 
+BUILT_LIMIT = frontend.HANG_LIMIT
+
 RATIO = 1.03125
 SAMPLES = 12000
 DROPOUT_SAMPLE = 4000
@@ -31,8 +33,8 @@ def alignment(decisions, sent, first, last):
 
 def run(arguments):
     seed, gain, length, hang = arguments
-    if not hang:
-        frontend.HANG_LIMIT = 1 << 30
+    # A pool worker runs many jobs, so the limit is set for each one
+    frontend.HANG_LIMIT = BUILT_LIMIT if hang else 1 << 30
     rng = np.random.default_rng(seed)
     bits = rng.integers(0, 2, size=int(SAMPLES / RATIO) + 100)
     phase = float(rng.uniform(0, 1))
