@@ -40,7 +40,9 @@ export PLACE_DENSITY                 = 0.66
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                   = 5
 export TNS_END_PERCENT               = 100
-export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/hooks/port_buffers.tcl
+# The port buffers move to their pins before the placement's repair, which
+# then sizes them for the wire to their loads, up to 1.5 mm away.
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/hooks/port_buffers.tcl
 
 # CLOCK TREE AND REPAIR
 # The kit's fanout limit of 8 binds the tree's leaves too. The tree builder's
