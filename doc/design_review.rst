@@ -1278,3 +1278,70 @@ what became of them:
      - minor
      - Text says at most 832.
      - specification, "Branch metrics"
+
+Lock flag of the hang-up detector (release 2.1)
+-----------------------------------------------
+
+A fresh review of the changed plan (the specification's "Timing loop" with
+the lock flag as first written, set by a window with fewer than 16 breaks
+and cleared by four windows at the limit, and the interface's operating
+conditions and recovery rule) worked cases through the bit-exact model. It
+found acquisition with the signal present from reset unchanged by the flag
+over 1,296 starts, every relock after a jump near half a symbol within
+2,800 samples, no move on a locked track through stretches of 2,000
+samples or less, and at half rate the same behaviour in valid samples. Its
+faults and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Valid samples with no signal after reset (600 samples of noise,
+       then the signal half a symbol off at A 12 and 14) set the flag, so
+       the hung track was moved only after four more windows and settled
+       2,295 to 2,507 samples after the signal, against 1,000.
+     - major
+     - The flag is set only by a window that also holds at least 128
+       nonzero decisions. The same starts now lock within 490 samples of
+       the signal; with the nonzero count out of reach they take 4,505.
+     - ``acquire.py --gap 600`` (runs/29)
+   * - F2
+     - A stretch of errors longer than about 2,300 samples cleared the
+       flag and moved a locked track, in 28 of 112 runs at A 10 with
+       +-20 steps on every tenth sample.
+     - major
+     - Eight windows in a row at the limit (4,096 symbols) clear the flag,
+       and the specification states that a longer stretch is taken for a
+       hang. A false lock reached from a locked state now ends within
+       4,764 samples in the model.
+     - ``impulses.py --length 3000``, ``relock.py`` (runs/29)
+   * - F3
+     - The flag is 0 until the first quiet window, 530 to about 1,700
+       valid samples from reset, so a stretch of errors then can move a
+       track whose phase has settled (9 of 16 runs from sample 200).
+     - minor
+     - Stated in the specification. The early-window break counts are
+       now given per 512 symbols.
+     - specification, "Timing loop"; ``breaks.py --settle 0``
+   * - F4
+     - By the interface's settling rule some starts at A 10 settled late
+       (1,732 and 1,923 samples, one at A 8.5 after 19,614), because a
+       phase excursion of a few symbols beyond 0.1 T restarted the count
+       long after lock. The flag played no part.
+     - minor
+     - The interface takes the phase as a mean over 16 symbols. With four
+       seeds a start, at every level from A 10 to 14 and each ratio, every
+       start settled within 1,000 samples.
+     - ``acquire.py --seeds 4`` (runs/29)
+   * - F5
+     - The hung loops' least of 49 breaks a window holds from A 10.5 up
+       only, since no loop stayed hung below.
+     - minor
+     - The specification says so.
+     - specification, "Timing loop"; ``breaks.py``

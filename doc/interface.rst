@@ -75,11 +75,19 @@ between 17 and 28 ADC steps (0.85 to 1.4 times the level of the
 specification's test signal, with noise of one ADC step) and ``LOOP_SHIFT``
 and ``ADAPT_SHIFT`` hold their reset values. With ``R`` from 1.03125 to 1.10,
 its phase settles from reset within 10,000 valid samples, and within 1,000
-from a level of 20 steps up. Settled means that the phase stays from then on
+from a level of 20 steps up. The times count from the first valid sample
+that carries the signal, also when valid samples without signal come first.
+Settled means that the phase, as a mean over 16 symbols, stays from then on
 within 0.1 T of a final value that lies within a quarter of a symbol of the
-symbol instants. Below 20 steps the gain's slow rise sets that
-time. Toward the lowest ``R`` the phase moves back slowly and its error
-doubles, and no time is given there.
+symbol instants. Below 20 steps the gain's slow rise sets that time. Toward
+the lowest ``R`` the phase moves back slowly and its error doubles, and no
+time is given there.
+
+From 1,000 valid samples after it settles, a track keeps its phase through
+a stretch of isolated decision errors, such as the impulses of a tape
+defect, of up to 3,000 valid samples. The timing loop takes errors that fill about 4,000 valid
+samples or more for a false lock and may then move the phase by half a
+symbol.
 
 Recovery after a jump
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2151,12 +2151,14 @@ that on each interleave the nonzero levels alternate in sign:
   nonzero ``d`` with the same sign as the last one of its interleave breaks
   the rule.
 - In the cycle after each symbol advance a window counter counts the
-  symbol, and a second counter counts the breaks up to 32. Both start at 0
-  after reset and restart after the 512th symbol of a window.
+  symbol, a second counter counts the breaks up to 32, and a third the
+  nonzero decisions up to 128. All start at 0 after reset and restart after
+  the 512th symbol of a window.
 - A lock flag, 0 after reset, is set by a window that ends with fewer than
-  16 breaks. Four windows in a row that each reach 32 breaks clear it.
+  16 breaks and at least 128 nonzero decisions. Eight windows in a row that
+  each reach 32 breaks clear it.
 - While the flag is 0, the 32nd break of a window moves the phase by
-  ``ratio >> 1``, half a symbol, in place of that symbol's kick, and both
+  ``ratio >> 1``, half a symbol, in place of that symbol's kick, and the
   counters restart. The integrator takes its update as usual. While the
   flag is 1, the detector never moves the phase.
 - A symbol whose kick is lost with ``enable`` at 0 is not counted and
@@ -2168,20 +2170,28 @@ that on each interleave the nonzero levels alternate in sign:
 
 In the detector's own windows after the first 5,000 samples
 (``tests/cases/frontend/breaks.py``, 24 runs at each of nine levels from
-A 8.5 to 14), a locked loop broke the rule at most 4 times a window, and a
-loop held near half a symbol, with the limit out of reach, at least 49
-times. In the first windows, before the gain has risen, a locked loop at
-A 7.5 to 8.5 broke it up to 12 times in 256 symbols.
+A 8.5 to 14), a locked loop broke the rule at most 4 times a window. The
+loops held near half a symbol with the limit out of reach, which stayed
+there only from A 10.5 up, broke it at least 49 times. In their first
+windows, before the gain has risen, loops started at the symbol instants
+broke it up to 12 times in 512 symbols at A 8.5, 18 at A 8 and 31 at A 7.5
+(``breaks.py --levels 7.5,8,8.5 --starts 24 --settle 0``).
 
 A stretch of isolated decision errors breaks the rule about as often as a
 hung loop, so the count of one window cannot tell them apart. The lock flag
 can, because a hung loop has no quiet window. A locked track therefore
-keeps its phase through such a stretch, and loses its lock only after four
-windows in a row at the limit (2,048 symbols). From reset the flag is 0, so
-acquisition is as fast as with the move alone. A locked track that a jump
-leaves near half a symbol clears its flag after four windows and is moved in
-the fifth. The detector has no register field and adds nothing to the
-loop's latency, because the move goes into the adder input that carries the
+keeps its phase through such a stretch unless it fills eight windows in a
+row at the limit (4,096 symbols). The count of nonzero decisions keeps
+samples without signal, such as an erased stretch of tape ahead of the
+data, from setting the flag, which would hold the move off a track that then
+hangs. The protection starts with the first window that sets the flag, so errors
+during acquisition can still move the phase. Over 240 acquisitions at A 8.5
+to 14 and ``R`` 1.03125 and 1.10, the flag was set at most 852 samples
+after the phase had settled and 1,128 samples from reset, and never
+cleared (``tests/cases/frontend/flag_time.py``). A locked track that a jump leaves
+near half a symbol clears its flag after eight windows and is moved in the
+ninth. The detector has no register field and adds nothing to the loop's
+latency, because the move goes into the adder input that carries the
 kick.
 
 Adaptation
@@ -2389,44 +2399,43 @@ between samples 5,000 and 5,500. A run slips when its decisions align with
 the bits sent differently before the stretch and from 600 samples after it.
 Each run is made with the front end as built and with the move out of
 reach, and the check fails if the detector moves a phase after sample
-5,000:
+5,000. With stretches of 1,000 and of 3,000 samples (``--length 3000``),
+30 runs a case:
 
 .. list-table::
    :header-rows: 1
 
    * - stretch
-     - runs
      - moves
-     - slips
+     - slips, 1,000 / 3,000 samples
      - slips without the move
-   * - +-14 steps on every tenth of 1,000 samples
-     - 30
+   * - +-14 steps on every tenth sample
      - 0
+     - 0 / 0
+     - 0 / 0
+   * - +-20 steps on every tenth sample
      - 0
+     - 0 / 0
+     - 0 / 0
+   * - full scale on every twelfth sample
      - 0
-   * - +-20 steps on every tenth of 1,000 samples
-     - 30
-     - 0
-     - 0
-     - 0
-   * - full scale on every twelfth of 1,000 samples
-     - 30
-     - 0
-     - 0
-     - 0
+     - 0 / 0
+     - 0 / 0
    * - 120 samples of uniform full-scale noise
-     - 30
      - 0
-     - 6
-     - 6
+     - 6 / 7
+     - 6 / 7
 
-The noise leaves nothing for the loop to follow, so those six runs slip
-with or without the detector. ``python3 tests/cases/frontend/relock.py``
-locks a track at A 10, 11.5 and 14 for 4,000 samples and then jumps its
-symbol instants by 0.45, 0.5 or 0.55 T, at ``R`` 1.03125 and 1.10 (24 runs
-a level). Every run was locked at the jump, and every run left half a
-symbol within 2,602 samples of it, 25 of them by a move after the flag had
-cleared and the rest by the loop itself.
+The noise leaves nothing for the loop to follow, so those runs slip with or
+without the detector. ``python3 tests/cases/frontend/relock.py`` locks a
+track at A 10, 11.5 and 14 for 4,000 samples and then jumps its symbol
+instants by 0.45, 0.5 or 0.55 T, at ``R`` 1.03125 and 1.10 (24 runs a
+level). Every run was locked at the jump, and every run left half a symbol
+within 4,764 samples of it, 25 of them by a move after the flag had cleared
+and the rest by the loop itself. ``acquire.py --gap 600`` starts the signal
+after 600 valid samples of noise alone; at A 10 to 14 with 20 starts a
+level near half a symbol (0.4 to 0.6 samples off, four seeds each) every
+start locked within 490 samples of the signal.
 
 Recovery after a jump
 ~~~~~~~~~~~~~~~~~~~~~

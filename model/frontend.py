@@ -12,7 +12,8 @@ ADAPTED_ACC_W = 18           # adapted taps stay within +-0.5
 HANG_WINDOW = 512            # symbols
 HANG_LIMIT = 32              # rule breaks in one window that move the phase
 LOCK_LIMIT = 16              # fewer breaks in a window mark the loop as locked
-UNLOCK_WINDOWS = 4           # windows at HANG_LIMIT in a row that clear the lock
+LOCK_NONZERO = 128           # with at least this many nonzero decisions
+UNLOCK_WINDOWS = 8           # windows at HANG_LIMIT in a row that clear the lock
 GAIN_ACC_MAX = (1 << 16) - 1
 
 # Reset values of the live state
@@ -121,6 +122,7 @@ class FrontEnd:
         self.window = 0
         self.breaks = 0
         self.full = 0
+        self.nonzero = 0
         self.locked = 0
         self.hung_windows = 0
         self.coef = list(RESET_COEF)
@@ -178,12 +180,14 @@ class FrontEnd:
         # repeated sign is a decision error. Many of them in one window of an
         # unlocked loop mean that it sits near half a symbol, where the timing
         # detector has no slope, and the phase then moves by half a symbol
-        # instead of the kick. A locked loop only counts them, and a run of
-        # such windows clears the lock.
+        # instead of the kick. A quiet window with enough nonzero decisions
+        # locks the loop, which then only counts, and a run of windows at the
+        # limit clears the lock.
         polarity_next = list(self.polarity)
         window_next = self.window
         breaks_next = self.breaks
         full_next = self.full
+        nonzero_next = self.nonzero
         locked_next = self.locked
         hung_next = self.hung_windows
         hang = False
@@ -197,11 +201,14 @@ class FrontEnd:
                 window_next = 0
                 breaks_next = 0
                 full_next = 0
+                nonzero_next = 0
             else:
                 window_next = self.window + 1
                 if not self.full:
                     breaks_next = self.breaks + (1 if rule_break else 0)
                 full_next = 1 if self.full or at_limit else 0
+                if self.nonzero < LOCK_NONZERO and self.d != 0:
+                    nonzero_next = self.nonzero + 1
             if self.window == HANG_WINDOW - 1 and not hang:
                 if self.full or at_limit:
                     hung_next = self.hung_windows + 1 if self.locked else 0
@@ -210,7 +217,9 @@ class FrontEnd:
                         hung_next = 0
                 else:
                     hung_next = 0
-                    if self.breaks + (1 if rule_break else 0) < LOCK_LIMIT:
+                    quiet = self.breaks + (1 if rule_break else 0) < LOCK_LIMIT
+                    busy = self.nonzero + (1 if self.d != 0 else 0) >= LOCK_NONZERO
+                    if quiet and busy:
                         locked_next = 1
         if hang:
             kick = ratio >> 1
@@ -311,6 +320,7 @@ class FrontEnd:
         self.window = window_next
         self.breaks = breaks_next
         self.full = full_next
+        self.nonzero = nonzero_next
         self.locked = locked_next
         self.hung_windows = hung_next
         self.coef = coef_next
@@ -332,8 +342,13 @@ def run_signal(samples, ratio, valid=None, **settings):
     return records, front_end
 
 
-def lock_figures(signal, records, tolerance=0.1):
-    """Lock time, phase and slicer error, and decision error rate of one run."""
+def lock_figures(signal, records, tolerance=0.1, average=16):
+    """Lock time, phase and slicer error, and decision error rate of one run.
+
+    The lock time is the interface's settling time: from then on the phase,
+    as a mean over `average` symbols, stays within `tolerance` of its final
+    value.
+    """
     import numpy as np
 
     cycles = np.array([r[0] for r in records])
@@ -347,7 +362,13 @@ def lock_figures(signal, records, tolerance=0.1):
     phase = position - nearest
     tail = slice(3 * len(records) // 4, None)
     reference = np.median(phase[tail])
-    outside = np.nonzero(np.abs(phase - reference) > tolerance)[0]
+    # The error against the final value, wrapped into a symbol so that a
+    # phase near half a symbol averages as such, then each symbol's mean over
+    # the symbols up to it
+    error = np.mod(phase - reference + 0.5, 1.0) - 0.5
+    mean = np.convolve(error, np.ones(average) / average)[:len(error)]
+    mean[:average - 1] = error[:average - 1]
+    outside = np.nonzero(np.abs(mean) > tolerance)[0]
     locked_from = outside[-1] + 1 if len(outside) else 0
     lock_cycle = cycles[locked_from] if locked_from < len(cycles) else None
 

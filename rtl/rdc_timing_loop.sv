@@ -98,31 +98,37 @@ module rdc_timing_loop import rdc_pkg::*; (
   // of HANG_WINDOW symbols, while the loop is not locked, mean that it sits
   // near half a symbol, where the detector has no slope, and the phase then
   // moves by half a symbol in place of that symbol's kick. A window with
-  // fewer than LOCK_LIMIT breaks locks the loop, and only UNLOCK_WINDOWS
-  // windows in a row that reach HANG_LIMIT unlock it, so that a stretch of
-  // isolated errors never moves a locked loop.
+  // fewer than LOCK_LIMIT breaks and at least LOCK_NONZERO nonzero decisions
+  // locks the loop, and only UNLOCK_WINDOWS windows in a row that reach
+  // HANG_LIMIT unlock it, so that a stretch of isolated errors does not move
+  // a locked loop. Without the nonzero count, samples with no signal would
+  // lock it as well.
   localparam int HANG_WINDOW    = 512;
   localparam int HANG_LIMIT     = 32;
   localparam int LOCK_LIMIT     = 16;
-  localparam int UNLOCK_WINDOWS = 4;
+  localparam int LOCK_NONZERO   = 128;
+  localparam int UNLOCK_WINDOWS = 8;
 
   logic [1:0]                        polarity;      // last nonzero sign of each interleave, 1 if negative
   logic [$clog2(HANG_WINDOW)-1:0]    window;
   logic [$clog2(HANG_LIMIT)-1:0]     breaks;
   logic                              full;          // the window has reached HANG_LIMIT
+  logic [$clog2(LOCK_NONZERO):0]     nonzero;       // saturates at LOCK_NONZERO
   logic                              locked;
   logic [$clog2(UNLOCK_WINDOWS)-1:0] hung_windows;
   logic                              rule_break;
   logic                              at_limit;
   logic                              window_end;
   logic [$clog2(HANG_LIMIT):0]       window_breaks;
+  logic [$clog2(LOCK_NONZERO):0]     window_nonzero;
   logic                              hang;
 
-  assign rule_break    = decision[0] & (decision[1] == polarity[1]);
-  assign at_limit      = rule_break & (breaks == HANG_LIMIT - 1);
-  assign window_end    = window == HANG_WINDOW - 1;
-  assign window_breaks = breaks + rule_break;
-  assign hang          = correct & at_limit & ~locked;
+  assign rule_break     = decision[0] & (decision[1] == polarity[1]);
+  assign at_limit       = rule_break & (breaks == HANG_LIMIT - 1);
+  assign window_end     = window == HANG_WINDOW - 1;
+  assign window_breaks  = breaks + rule_break;
+  assign window_nonzero = nonzero + decision[0];
+  assign hang           = correct & at_limit & ~locked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,20 +136,25 @@ module rdc_timing_loop import rdc_pkg::*; (
       window       <= '0;
       breaks       <= '0;
       full         <= 1'b0;
+      nonzero      <= '0;
       locked       <= 1'b0;
       hung_windows <= '0;
     end else if (correct) begin
       polarity <= {polarity[0], decision[0] ? decision[1] : polarity[1]};
 
       if (hang || window_end) begin
-        window <= '0;
-        breaks <= '0;
-        full   <= 1'b0;
+        window  <= '0;
+        breaks  <= '0;
+        full    <= 1'b0;
+        nonzero <= '0;
       end else begin
         window <= window + 1'b1;
         full   <= full | at_limit;
         if (!full) begin
           breaks <= breaks + rule_break;
+        end
+        if (!nonzero[$clog2(LOCK_NONZERO)]) begin
+          nonzero <= window_nonzero;
         end
       end
 
@@ -158,7 +169,7 @@ module rdc_timing_loop import rdc_pkg::*; (
           end
         end else begin
           hung_windows <= '0;
-          if (window_breaks < LOCK_LIMIT) begin
+          if (window_breaks < LOCK_LIMIT && window_nonzero >= LOCK_NONZERO) begin
             locked <= 1'b1;
           end
         end

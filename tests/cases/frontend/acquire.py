@@ -1,10 +1,12 @@
 """Acquisition of the front-end model from reset over signal levels and start phases.
 
     python3 tests/cases/frontend/acquire.py [--levels A,A,...] [--starts N | --phases P,P,...]
-                                            [--seeds N] [--samples N] [--limit N] [--ratio R]
+                                            [--seeds N] [--samples N] [--limit N] [--ratio R] [--gap N]
 
 Each start runs the test signal at R 1.03125 unless given, with noise of one
-ADC step and the reset shifts. A start locks when its phase stays within 0.1 T of its
+ADC step and the reset shifts. With --gap, the first N valid samples carry
+the noise alone, as an erased stretch of tape does, and the lock time counts
+from the first sample of the signal. A start locks when its phase stays within 0.1 T of its
 final value from some sample on, and that final value lies within a quarter
 symbol of the channel's symbol instants. Exits 1 when a start does not lock,
 or locks later than the limit.
@@ -22,15 +24,21 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 from model import channel, frontend  # noqa: E402
 
 def acquire(job):
-    level, offset, seed, samples, ratio = job
+    level, offset, seed, samples, ratio, gap = job
     # The model's first interpolated point lies 3 samples before the first
     # sample, so this phase puts the first symbol offset samples off.
     signal = channel.generate(samples, seed=seed, ratio=ratio, phase=3.0 * ratio - 3.0 + offset,
                               amplitude=level, noise=1.0)
-    records, _ = frontend.run_signal(signal["samples"], int(round(ratio * 65536)))
-    figures = frontend.lock_figures(signal, records)
+    data = signal["samples"]
+    if gap:
+        rng = np.random.default_rng(seed + 99)
+        quiet = np.clip(np.floor(rng.standard_normal(gap) + 0.5), channel.ADC_MIN, channel.ADC_MAX)
+        data = np.concatenate([quiet.astype(int), data[gap:]])
+    records, _ = frontend.run_signal(data, int(round(ratio * 65536)))
+    # Points that still hold samples of the gap are left out
+    figures = frontend.lock_figures(signal, [record for record in records if record[0] >= gap + 4])
     locked = figures["lock_cycle"] is not None and abs(figures["phase_offset"]) < 0.25
-    return level, offset, seed, figures["lock_cycle"] if locked else None
+    return level, offset, seed, figures["lock_cycle"] - gap if locked else None
 
 
 def main():
@@ -43,6 +51,7 @@ def main():
     parser.add_argument("--samples", type=int, default=20000)
     parser.add_argument("--limit", type=int, default=10000)
     parser.add_argument("--ratio", type=float, default=1.03125)
+    parser.add_argument("--gap", type=int, default=0)
     arguments = parser.parse_args()
 
     levels = [float(value) for value in arguments.levels.split(",")]
@@ -55,7 +64,7 @@ def main():
         for index, offset in enumerate(phases):
             for repeat in range(arguments.seeds):
                 seed = arguments.first_seed + index * arguments.seeds + repeat
-                jobs.append((level, offset, seed, arguments.samples, arguments.ratio))
+                jobs.append((level, offset, seed, arguments.samples, arguments.ratio, arguments.gap))
     with Pool(4) as pool:
         results = pool.map(acquire, jobs, chunksize=1)
 

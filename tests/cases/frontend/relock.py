@@ -63,7 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--levels", default="10,11.5,14")
     parser.add_argument("--seeds", type=int, default=4)
-    parser.add_argument("--limit", type=int, default=4000)
+    parser.add_argument("--limit", type=int, default=6000)
     args = parser.parse_args()
     levels = [float(level) for level in args.levels.split(",")]
     jobs = [(level, jump, seed, ratio) for level in levels for jump in JUMPS
