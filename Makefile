@@ -137,7 +137,7 @@ stamp = $(STAMPS)/$(1)$(if $(shell $(ROOT)/scripts/stamp.sh $(STAMPS)/$(1) $(if 
 # from the floorplan on. prefix-redo-STAGE runs one stage again.
 FLOORPLAN_SCRIPTS           := flow/floorplan.py flow/hooks/floorplan.tcl flow/hooks/tracks.tcl \
                                 flow/hooks/fastroute.tcl flow/scan_swap.tcl
-FLOORPLAN_SCRIPTS_rdc_pair   := flow/pdn_pair.tcl
+FLOORPLAN_SCRIPTS_rdc_pair   := flow/pdn_pair.tcl flow/rdc_pair/pin_places.tcl
 FLOORPLAN_SCRIPTS_annecy_rdc := flow/pdn_top.tcl flow/pdn_top_straps.tcl flow/annecy_rdc/pin_places.tcl
 PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/hooks/port_buffers.tcl
 PLACE_SCRIPTS_annecy_rdc :=

@@ -27,6 +27,7 @@ SRAM_COEF = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SRAM_PRED = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SRAM_DESKEW = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 RELEASED_PINS = Path(__file__).resolve().parent / "annecy_rdc" / "pin_places.tcl"
+RELEASED_PAIR_PINS = Path(__file__).resolve().parent / "rdc_pair" / "pin_places.tcl"
 PAIRS = 4
 
 # PARTITION MARGIN (um)
@@ -323,6 +324,11 @@ def pair_tcl(plan):
 
 
 def pair_pins(plan):
+    # The top's placement and clock tree follow the partition's pins, so a
+    # partition laid out again keeps those that the top was built around
+    if RELEASED_PAIR_PINS.exists():
+        return RELEASED_PAIR_PINS.read_text()
+
     height = plan["pair"]["height"]
     middle = snap_down(height / 2, TRACK_Y)
     lines = []

@@ -292,6 +292,41 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   if {$tapped ne $net} {
     set tap [place_tap $tap $plain $tapped $inverted $tap_net $target]
   }
+  # Where no tap is early enough, the SRAM lies further from the clock's
+  # entry than the flops that feed it, and those flops then wait behind
+  # buffers of their own on their leaf nets, one more a round, until the
+  # aims are met. Their own paths to other flops pay that delay.
+  set rounds 0
+  while {$score < 0 && $rounds < 4} {
+    incr rounds
+    set groups {}
+    foreach pin $feeding {
+      set cell [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      dict lappend groups [[[$cell findITerm CLK] getNet] getName] [$cell findITerm CLK]
+    }
+    set group 0
+    dict for {net_name pins} $groups {
+      set leaf [$block findNet $net_name]
+      set delayed [odb::dbNet_create $block "${plain}_flop_delay_net_${rounds}_$group"]
+      $delayed setSigType CLOCK
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] \
+        "${plain}_flop_delay_buffer_${rounds}_$group"]
+      set box [[lindex $pins 0] getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $leaf
+      [$cell findITerm X] connect $delayed
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $delayed
+      }
+      incr group
+    }
+    estimate_parasitics -placement
+    set found [advances [lindex $clock_pins 0] $feeding]
+    set score [score_of $found $aims]
+    utl::info FLW 916 "$name: round $rounds, a delay buffer on each of $group leaf nets of the feeding flops"
+  }
   if {$score < 0} {
     utl::warn FLW 915 "$name: no tap reaches the aimed advance"
   }

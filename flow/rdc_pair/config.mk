@@ -46,14 +46,16 @@ export PRE_RESIZE_TCL                = $(FLOW_DIR)/hooks/port_buffers.tcl
 
 # CLOCK TREE AND REPAIR
 # The kit's fanout limit of 8 binds the tree's leaves too. The tree builder's
-# own options come from the tools' settings.
+# own options come from the tools' settings. Its spans are its own: held to
+# 160 um, the tree took 27 levels and 2.0 to 2.5 ns across the partition's
+# 2.5 mm, which carried the top's insertion over 5.1 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
-export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                          -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) $(CTS_TOOL_ARGS)
 # Clock arrival at the SRAMs ahead of the flops that feed them (ns), at each
-# corner, aimed above the specification's 0.67 and 0.30 ns.
-export SRAM_CLOCK_ADVANCE = slow 0.8 fast 0.34
+# corner, aimed above the specification's 0.67 and 0.30 ns. The east SRAMs
+# reach it only by delaying their feeding flops, which widens the skew, so
+# the aims stay near the limits: routing kept the estimate within 5 ps here.
+export SRAM_CLOCK_ADVANCE = slow 0.72 fast 0.32
 
 # Setup and hold are repaired after the tree by our own hook, once the
 # constraints are read again on the built tree. Hold into the SRAMs needs
