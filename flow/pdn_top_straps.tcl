@@ -159,6 +159,46 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# NARROW VSS STRAPS
+# The rows of a channel between two facing SRAMs end at the halos, and the
+# wide VSS strap beside the channel lies over a halo, so only the narrow VSS
+# strap in the channel joins its rails. Fed through the Metal5 mesh alone,
+# the channel of the north row's east pair dropped from its south end to
+# 13.9 mV at its north end. Each narrow VSS strap therefore gets a TopMetal2
+# strap of its own, joined along its length and ending in the VSS bus.
+set narrow_pin [expr {round(4.0 * $dbu)}]
+set half_narrow [expr {round(8.0 * $dbu / 2)}]
+set net [$block findNet VSS]
+set narrow {}
+foreach wire [$net getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box dx] == $narrow_pin} {
+      set low [expr {max([$box yMin], [$core yMin])}]
+      set high [expr {min([$box yMax], [$core yMax])}]
+      # The west strip's own VSS strap lies 12 um from a VDD strap, too near
+      # for a TopMetal2 strap of its own.
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set clear 1
+      foreach other [concat [dict get $straps VDD] [dict get $straps VSS]] {
+        if {abs($other - $x) < $half_strap + $half_narrow + round(5.0 * $dbu)} {
+          set clear 0
+        }
+      }
+      if {$clear && $high - $low > 2 * $::via_pitch} {
+        lappend narrow [list $x $low $high]
+      }
+    }
+  }
+}
+set wire [odb::dbSWire_create $net ROUTED]
+foreach run $narrow {
+  lassign $run x low high
+  odb::dbSBox_create $wire $topmetal2 [expr {$x - $half_narrow}] $low [expr {$x + $half_narrow}] $vss_high STRIPE
+  odb::dbSBox_create $wire [topvia2 $narrow_pin [expr {$high - $low}]] \
+    [on_grid $x] [on_grid [expr {($low + $high) / 2}]] STRIPE
+}
+utl::info FLW 941 "[llength $narrow] narrow VSS straps joined to TopMetal2"
+
 # NORTH SUPPLY BUSES
 # Above the core, a VSS bus and then a VDD bus run along the north edge on
 # TopMetal2, with the ten taps in a row at the edge. VSS straps end in the VSS
