@@ -36,7 +36,7 @@ WORD_BITS = sum(width for _, width in FIELDS)
 LOAD_FIELDS = (("coef_load", 200), ("gain_load", 16), ("integ_load", 20))
 LOAD_BITS = sum(width for _, width in LOAD_FIELDS)
 
-RUNS = ("lock", "half_rate", "freeze", "load", "latency", "latency_limit")
+RUNS = ("lock", "half_rate", "freeze", "load", "latency", "latency_limit", "impulses")
 
 
 def pack(fields, values):
@@ -252,9 +252,26 @@ def run_latency_limit():
     return stimulus
 
 
+def run_impulses():
+    # A locked track through 3,500 samples with +-20 steps on every tenth,
+    # less than the eight windows at the limit that clear the lock flag. A
+    # front end whose flag never sets, or clears after four such windows,
+    # moves the phase during the stretch, and its outputs then differ.
+    ratio = 1.03125
+    signal = channel.generate(8200, seed=107, ratio=ratio, phase=3.0 * ratio - 3.0 + 0.25)
+    samples = signal["samples"].copy()
+    rng = np.random.default_rng(7)
+    for index in range(2000, 5500, 10):
+        samples[index] = int(np.clip(samples[index] + 20 * rng.choice([-1, 1]), channel.ADC_MIN, channel.ADC_MAX))
+    stimulus = Stimulus(7800, samples, 0x10800)
+    stimulus.feed()
+    return stimulus
+
+
 def main():
     builders = {"lock": run_lock, "half_rate": run_half_rate, "freeze": run_freeze,
-                "load": run_load, "latency": run_latency, "latency_limit": run_latency_limit}
+                "load": run_load, "latency": run_latency, "latency_limit": run_latency_limit,
+                "impulses": run_impulses}
     digits = (WORD_BITS + 3) // 4
     load_digits = (LOAD_BITS + 3) // 4
     for name in RUNS:

@@ -10,7 +10,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module fr
   rtl/rdc_interp.sv rtl/rdc_fir.sv rtl/rdc_gain_slicer.sv rtl/rdc_timing_loop.sv \
   rtl/rdc_frontend.sv tb/unit/frontend_tb.sv > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
 status=0
-for test in lock half_rate freeze load latency latency_limit; do
+for test in lock half_rate freeze load latency latency_limit impulses; do
   if ! timeout 60 "$build/frontend_tb" +test=$test; then
     status=1
   fi
