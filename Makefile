@@ -361,6 +361,10 @@ $(eval $(call scan_out_stage,scan_out,$(ECO_RESULTS),$(SCAN_OUT_BUILD)))
 HOLD_MARGIN_CTS  := -0.1
 HOLD_MARGIN_GRT  := 0.0
 HOLD_MARGIN_ECO  := 0.02
+# The partitions' views read a path out of a partition up to 0.28 ns earlier
+# than flat timing does (runs/29), so the ECO's hold round first repairs setup
+# in the signed-off modes with that much margin beside sign-off's own.
+SETUP_MARGIN_ECO := 0.35
 HOLD_SRAM_MARGIN := 0.1
 MODES_RESULTS     := $(TOP_VARIANTS)/modes
 MODES_ECO_RESULTS := $(TOP_VARIANTS)/modes_eco
@@ -448,13 +452,13 @@ $(MODES_HOLD_EXTRACTION)/parasitics/slow_1p08V_125C.spef: $(MODES_ECO_RESULTS)/6
 	test -f $@ && test -f $(MODES_HOLD_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 
 $(MODES_HOLD_RESULTS)/6_1_fill.odb: $(MODES_HOLD_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
-    $(call stamp,annecy_rdc_modes_hold,flow/eco_round.tcl flow/eco_hold_modes.tcl $(HOLD_SCRIPTS),$(HOLD_MARGIN_ECO) $(HOLD_SRAM_MARGIN))
+    $(call stamp,annecy_rdc_modes_hold,flow/eco_round.tcl flow/eco_hold_modes.tcl $(HOLD_SCRIPTS),$(HOLD_MARGIN_ECO) $(HOLD_SRAM_MARGIN) $(SETUP_MARGIN_ECO))
 	mkdir -p $(MODES_HOLD_RESULTS)
 	cp $(MODES_ECO_RESULTS)/6_final.odb $(MODES_HOLD_RESULTS)/6_eco_start.odb
 	cp $(MODES_ECO_RESULTS)/6_1_fill.sdc $(MODES_HOLD_RESULTS)/6_eco_start.sdc
 	$(call stage,annecy_rdc,modes_hold,run FLOW_VARIANT=modes_hold RUN_SCRIPT=$(FLOW_DIR)/eco_hold_modes.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_hold ECO_SPEF_SLOW=$< ECO_SPEF_FAST=$(MODES_HOLD_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
-	  ECO_HOLD_MARGIN=$(HOLD_MARGIN_ECO) HOLD_SRAM_MARGIN=$(HOLD_SRAM_MARGIN) \
+	  ECO_HOLD_MARGIN=$(HOLD_MARGIN_ECO) HOLD_SRAM_MARGIN=$(HOLD_SRAM_MARGIN) ECO_SETUP_MARGIN=$(SETUP_MARGIN_ECO) \
 	  HOLD_RECORD_IN=$(MODES_RESULTS)/hold_record_grt.txt HOLD_RECORD=$(MODES_HOLD_RESULTS)/hold_record_eco.txt)
 	test -f $@
 

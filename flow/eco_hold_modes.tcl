@@ -31,8 +31,15 @@ foreach scene [get_scenes] {
 }
 report_parasitic_annotation
 
-# HOLD ROUND
+# SETUP AND HOLD ROUND
+# The flow's constraints time scan paths at the functional clock, and the
+# partitions' views read a path out of a partition up to 0.28 ns earlier
+# than flat timing of both levels does (u_pair3/scan_out[1] in shift,
+# runs/29). So setup is repaired first in the signed-off modes, with the
+# margin ECO_SETUP_MARGIN, and then hold.
 proc eco_repair {round} {
+  hold_modes_uncertainty 0
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning
   hold_modes_repair eco
 }
 define_process_corner -ext_model_index 0 X
