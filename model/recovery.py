@@ -1,9 +1,9 @@
 """Recovery of one track after a jump in its signal's phase and amplitude.
 
-    python3 -m model.recovery RATIO JUMPS GAINS SEEDS [FIRST_SEED]
+    python3 -m model.recovery RATIO JUMPS GAINS SEEDS [FIRST_SEED [AMPLITUDE]]
 
 JUMPS are in symbol periods and GAINS are amplitude factors, both
-comma-separated. Each run locks for 4,000 samples, jumps, and compares the
+comma-separated. AMPLITUDE is A before the jump, 10 by default. Each run locks for 4,000 samples, jumps, and compares the
 detector's decisions with the bits sent, aligned before the jump.
 """
 
@@ -53,9 +53,9 @@ def detect(q_runs, e_runs):
     return np.array(decisions).T
 
 
-def report(ratio, jumps, gains, seeds):
+def report(ratio, jumps, gains, seeds, amplitude=10.0):
     cases = list(itertools.product(jumps, gains, seeds))
-    runs = [run_front_end(ratio, delta, gain, seed) for delta, gain, seed in cases]
+    runs = [run_front_end(ratio, delta, gain, seed, amplitude=amplitude) for delta, gain, seed in cases]
     decided = detect([run[0] for run in runs], [run[1] for run in runs])
     for (delta, gain, seed), run, bits in zip(cases, runs, decided):
         sent, instants = run[2], run[3]
@@ -90,7 +90,8 @@ def main():
     jumps = [float(value) for value in sys.argv[2].split(",")]
     gains = [float(value) for value in sys.argv[3].split(",")]
     first = int(sys.argv[5]) if len(sys.argv) > 5 else 0
-    report(ratio, jumps, gains, range(first, int(sys.argv[4])))
+    amplitude = float(sys.argv[6]) if len(sys.argv) > 6 else 10.0
+    report(ratio, jumps, gains, range(first, int(sys.argv[4])), amplitude)
 
 
 if __name__ == "__main__":
