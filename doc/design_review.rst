@@ -1211,11 +1211,13 @@ what became of them:
        errors (16 in a window give 32 breaks) or a dropout can reach the
        limit on a locked track.
      - serious
-     - A lock flag, set by a window with fewer than 16 breaks and cleared
-       by four windows in a row at the limit, holds the move off a locked
-       loop. In the model no stretch of isolated errors, burst of noise or
-       dropout moved a locked track, and a locked track that a jump left
-       near half a symbol was moved within 2,602 samples.
+     - A lock flag, set by a window with fewer than 16 breaks and at
+       least 128 nonzero decisions and cleared by eight windows in a row
+       at the limit, holds the move off a locked loop (review F1 to F5).
+       In the model no stretch of isolated errors of up to 3,000 samples,
+       burst of noise or dropout moved a locked track, and a locked track
+       that a jump left near half a symbol was moved within 4,764
+       samples.
      - ``tests/cases/frontend/impulses.py``, ``relock.py`` and
        ``dropout.py``; top bench ``+test=jump +jump_case=impulses``
        (runs/29)

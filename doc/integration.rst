@@ -27,7 +27,9 @@ taps; see "Release 1.3" and the run records ``runs/24_north_buses.rst``
 and ``runs/25_vss_tap_paths.rst``. Release 2.0 changes the partition's RTL and lays
 out both levels again by the same flow, with release 1.3's outline and
 signal pins; every view is new, and the figures that moved are listed under
-"Release 2.0", from ``runs/28_release_2_0.rst``.
+"Release 2.0", from ``runs/28_release_2_0.rst``. Release 2.1 does the same
+for the timing loop's lock flag, under "Release 2.1", from
+``runs/29_lock_flag.rst``.
 
 Views
 -----
@@ -804,3 +806,80 @@ west strip that it judges at the layer's minimum width (1.016 mA/um against
 1); the worst elsewhere are 3.795 mA/um on TopMetal2, 2.393 mA/um on
 TopMetal1 and 3.393 mA a cut on TopVia2. The top's hold cells fell to 45
 (0.16% of its cell area).
+
+Release 2.1
+-----------
+
+Release 2.1 changes the partition's RTL in one place: the timing loop's
+hang-up detector moves the phase only while a lock flag is clear, so that a
+locked track keeps its phase through a stretch of isolated decision errors.
+The interface states that ride-through, and takes its settling rule on the
+phase as a mean over 16 symbols ("Operating conditions"). Both levels are
+laid out again. The partition keeps release 2.0's pins and gets a shorter
+clock tree, and each 4 um VSS strap of the top gets a TopMetal2 strap of
+its own into the VSS bus.
+
+For the integrator:
+
+- The outline, the supply taps and every signal pin keep release 1.3's
+  layer, size and place, so the chip's wiring to the block does not move.
+- Every hand-off view is new. The LEF's pins and outline equal release
+  1.3's.
+- ``clk_sample`` arrives within 0.06 ns of release 2.0's, while
+  ``clk_reg`` and ``scan_clk[0]`` arrive about 0.2 ns later at the slow
+  corner, so the register port and the tester's edges must be timed to
+  these figures (see "Clocks"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - source
+   * - ``clk_sample``, mean arrival at the top's registers
+     - 4.980 ns
+     - 3.107 ns
+     - 2.083 ns
+     - sign-off, run 29
+   * - ``clk_reg``, mean arrival
+     - 4.878 ns
+     - 3.028 ns
+     - 2.038 ns
+     - sign-off, run 29
+   * - ``scan_clk[0]`` in shift and capture, mean arrival
+     - 5.007 ns
+     - 3.113 ns
+     - 2.086 ns
+     - sign-off, run 29
+   * - ``clk_sample`` insertion over both levels (latest register)
+     - 5.092 ns
+     -
+     - 2.144 ns
+     - own checks, run 29
+   * - ``clk_sample`` skew over 24,105 registers of both levels
+     - 0.575 ns
+     -
+     - 0.250 ns
+     - own checks, run 29
+   * - SRAM clocks, left out of the skew
+     - 3.057 to 4.048 ns
+     -
+     - 1.268 to 1.687 ns
+     - own checks, run 29
+
+The 20 scan chains hold 1,214 to 1,242 flops each. In shift the groups hold
+3,538 flops (group 0) and 5,296 (each partition), and the least gap between
+edges of different groups at the flops is 2.293 ns slow and 2.697 ns fast.
+Group 0 rises at the flops from 4.661 to 5.375 ns slow and 1.922 to
+2.233 ns fast, and each partition's group 3.6 to 4.2 ns after the one
+before.
+
+The drop, fed at the tap pins, reads VDD 1.005% / VSS 0.729% in the
+functional workload (297.1 mW) and 0.809% / 0.695% in the shift workload
+(247.4 mW), against 1.12%. The current density of the supply wires is
+within the technology's limits, the worst 0.959 mA/um on a Metal1 segment
+judged at the layer's minimum width, 3.777 mA/um on TopMetal2, 2.485 mA/um
+on TopMetal1 and 3.380 mA a cut on TopVia2. The top holds 263 hold cells
+(1.02% of its cell area).

@@ -550,8 +550,9 @@ and everything else on the east edge.
 copies of it would carry four tracks, 12 SRAMs, a 32-bit stream and
 600 MS/s, against the eight tracks, 24 SRAMs, 64-bit stream and 1,200 MS/s
 that this specification fixes. The planned partition size is therefore
-corrected to the measured count, 49,227 cells since the detector's
-best-state readout and the timing loop's hang-up detector (runs/28).
+corrected to the measured count, 49,430 cells since the detector's
+best-state readout and the timing loop's hang-up detector with its lock
+flag (runs/29).
 
 Ports
 ~~~~~
@@ -2263,8 +2264,9 @@ Results
 
 ``python3 -m model.frontend`` runs the model on 20,000 samples of the test
 signal with the reset shifts, starting half a sample off, with noise of one
-ADC step. The lock sample is the last one after which the phase stays
-within 0.1 T of its final value. The phase offset is that final value, from
+ADC step. The lock sample is the last one after which the phase, as a mean
+over 16 symbols, stays within 0.1 T of its final value (the interface's
+settling rule). The phase offset is that final value, from
 the symbol instants of the channel.
 
 .. list-table::
@@ -2276,45 +2278,45 @@ the symbol instants of the channel.
      - error rms (``q``)
      - decision errors
    * - R 1.03125
-     - 126
+     - 136
      - 0.018
      - 15.8
-     - 0 in 19,272
+     - 0 in 19,262
    * - period +0.5%
-     - 371
+     - 380
      - 0.016
      - 15.6
-     - 1 in 18,939
+     - 1 in 18,930
    * - period -0.5%
-     - 180
+     - 188
      - 0.017
      - 15.9
-     - 4 in 19,316
+     - 4 in 19,308
    * - +0.5%, flutter 0.3%
-     - 182
+     - 187
      - 0.018
      - 15.8
-     - 1 in 19,124
+     - 1 in 19,119
    * - -0.5%, flutter 0.3%
-     - 158
+     - 165
      - 0.019
      - 16.0
-     - 2 in 19,340
+     - 2 in 19,334
    * - R 1.09375, +0.5%
-     - 181
+     - 190
      - 0.015
      - 13.1
-     - 0 in 18,030
+     - 0 in 18,022
    * - R 1.0625, -0.5%
-     - 323
+     - 335
      - 0.017
      - 14.6
-     - 0 in 18,611
+     - 0 in 18,600
    * - R 1.00390625
-     - 1,134
+     - 865
      - 0.032
      - 16.7
-     - 1 in 18,792
+     - 1 in 19,060
 
 Every case settles 0.06 to 0.07 T after the channel's symbol instants,
 where the detector balances the extra ISI. The error is mostly the interpolator's.
@@ -2324,9 +2326,10 @@ slowly, and the hang-up detector moved it by half a symbol once on the way.
 ``python3 tests/cases/frontend/acquire.py`` checks acquisition from reset
 at ``R`` 1.03125 with noise of one ADC step. At each level A from 8.5 to 14
 in steps of 0.5 it starts the model at 48 phases spread evenly over a
-sample and runs 20,000 samples. A start locks when its final value lies
-within a quarter symbol of the symbol instants, and the check fails when a
-start does not lock within 10,000 samples. Every start locked:
+sample and runs 20,000 samples. A start locks by the interface's settling
+rule when its final value lies within a quarter symbol of the symbol
+instants, and the check fails when a start does not lock within 10,000
+samples (``--limit``). Every start locked:
 
 .. list-table::
    :header-rows: 1
@@ -2335,62 +2338,64 @@ start does not lock within 10,000 samples. Every start locked:
      - slowest lock (sample)
      - median
    * - 8.5
-     - 5,698
-     - 2,237
+     - 5,181
+     - 318
    * - 9
-     - 4,600
-     - 210
+     - 3,127
+     - 132
    * - 9.5
-     - 2,185
-     - 124
+     - 803
+     - 126
    * - 10 to 14
-     - 441
-     - 99 to 174
+     - 448
+     - 87 to 165
 
 Below the test level the phase first settles with the gain still near 1.0,
 and then moves by about 0.05 T while the gain rises, with a time constant
 of about 4,100 symbols (see "Recovery after a jump"), so the lock sample
 comes late, set by the gain and not by the timing loop. Over 480 starts at A 10,
 0.45, 0.5 and 0.55 samples off (``--levels 10 --phases 0.45,0.5,0.55
---seeds 160 --samples 8000``), the slowest lock took 678 samples. Beyond
-the stated range every start of 48 still locked at A 6.5 and 16, within
-18,041 and 5,414 samples, while at A 6 one did not lock within 20,000
-samples and at A 17 the clipped samples slowed the slowest to 13,201.
-At higher ratios the slowest locks were:
+--seeds 160 --samples 8000``), the slowest lock took 681 samples. Beyond
+the stated range every start of 48 still locked at A 6, 6.5, 16 and 17,
+within 19,998, 14,631, 5,407 and 3,540 samples. The slowest locks at
+every ratio, with 48 starts a level, and with four seeds a start
+(``--seeds 4``, 192 starts a level) from A 10 up, were:
 
 .. list-table::
    :header-rows: 1
 
    * - ``R``
-     - starts
      - A 8.5
      - A 9
-     - A 10, 11.5 and 14
+     - A 9.5
+     - A 10 to 14
+     - A 10 to 14, four seeds
+   * - 1.03125
+     - 5,181
+     - 3,127
+     - 803
+     - 448
+     - 928
    * - 1.0625
-     - 24 a level
-     - 8,043
-     -
-     - 331, 346 and 362
-   * - 1.0625
-     - 48 a level
-     - 6,785
-     - 5,381
-     -
+     - 6,794
+     - 3,615
+     - 468
+     - 425
+     - 571
    * - 1.10
-     - 24 a level
-     - 3,273
-     -
-     - 471, 375 and 358
-   * - 1.10
-     - 48 a level
-     - 7,811
-     - 2,678
-     -
+     - 3,576
+     - 777
+     - 621
+     - 429
+     - 645
 
-The interface's 10,000 samples leave about 2,000 above the slowest. At ``R`` 1 + 2^-8 no start
-stayed near half a symbol, but the phase error of about 0.03 T carries the
-phase beyond 0.1 T of its final value now and then, so the lock sample
-came as late as the end of the 20,000 samples.
+With four seeds a start at ``R`` 1.0625, A 8.5 to 9.5 took at most 6,788
+samples. The interface's 10,000 samples leave about 3,000 above the
+slowest, and its 1,000 samples from A 10 up leave 72 at the slowest of
+the four-seed runs. At ``R`` 1 + 2^-8 every start
+locked (``--ratio 1.00390625 --limit 20000``), but the phase moves back so
+slowly that the slowest took 15,032 to 19,771 samples at most levels, which
+is why the interface gives no time there.
 
 ``python3 tests/cases/frontend/impulses.py`` sends the locked test signal
 (A 10, noise of one ADC step, first symbols 0.2 to 0.3 samples off) at
@@ -2464,7 +2469,7 @@ near the half-symbol point, where the detector has no slope.
 ``python3 -m model.recovery`` runs the front end and detector models on one
 track of the test signal (noise 0.8 ADC steps). Each run locks for 4,000
 samples, jumps, and compares the decisions with the bits sent for 5,000
-samples more:
+samples more. Every row was run on the model of release 2.1:
 
 .. list-table::
    :header-rows: 1
@@ -2492,8 +2497,7 @@ samples more:
      - 0.9
      - 30 to 37
      - 32
-     - no wrong decision within 500 samples, two single noise errors 2,316
-       and 2,917 samples after the jump
+     - no wrong decision after the jump
    * - 1 + 2^-8, 1.10
      - +-0.15, +-0.2
      - 0.8
@@ -2505,13 +2509,19 @@ samples more:
      - 1.0
      - 10 to 15
      - 36
-     - one slip
+     - two slips
    * - 1.03125
      - +-0.45
      - 1.0
      - 10 to 15
      - 12
-     - seven slips
+     - eight slips
+   * - 1 + 2^-8, 1.03125, 1.10
+     - +-0.2
+     - 0.9, 1.1
+     - 0 to 3, at A 8.5 and 14 (``AMPLITUDE``)
+     - 96
+     - no wrong decision after the jump but three within 28 samples of it
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
@@ -2837,7 +2847,8 @@ Power grid
    * - TopMetal2
      - none
      - vertical straps, 16 um, over every 8 um TopMetal1 strap position of
-       the die; the north buses and taps
+       the die, and 8 um over every 4 um VSS strap of the top; the north
+       buses and taps
 
 The rails reach TopMetal1 through via stacks of at most four columns, so
 that Metal2 and Metal4 keep most of their tracks under each strap. In the
@@ -2853,6 +2864,15 @@ only the 84 um at the far edge, so one VDD strap every 100.8 um missed the
 VDDARRAY! stripes of two SRAMs (run 11). The 4 um straps halfway between the
 main ones put a strap of each net at most 50.4 um apart, and every supply
 shape of the eight SRAMs is then reached.
+
+A channel between two facing SRAMs keeps its rows between the halos, and
+the 8 um VSS strap beside it lies over a halo, so only the 4 um VSS strap in
+the channel joins the channel's rails. With that strap fed by the Metal5
+mesh alone, the drop in the channel of the north row's east pair rose from
+its south end to 13.9 mV at its north end, 1.157% against the top's
+1.12% (runs/29). Each 4 um VSS strap of the top therefore has an 8 um
+TopMetal2 strap of its own, joined along its length and ending in the VSS
+bus.
 
 The top reads the strap pattern from the first partition's VDD pins. Each
 TopMetal2 strap joins the TopMetal1 strap or partition pin below it with
@@ -3098,9 +3118,13 @@ muxes beside their loads, 2.1 to 2.8 mm from the pins, and the clock ports
 reached them over unbuffered wires that the shift clocks did not share.
 
 Each level's tree is built by the flow's tree builder with clusters of at
-most 8 sinks, the kit's fanout limit, and at most 160 um between its cells.
-It may spend at most 0.35 ns of skew on timing, half of the 0.7 ns allowed
-over all sample-clock registers.
+most 8 sinks, the kit's fanout limit. The top's tree has at most 160 um
+between its cells. The partition's tree picks its own spans: held to
+160 um it took 27 levels and 2.0 to 2.5 ns across the partition's 2.5 mm,
+and the top, whose flops are balanced against the partitions' flops, then
+came to 5.16 to 5.29 ns of insertion (runs/29). Each tree may spend at
+most 0.35 ns of skew on timing, half of the 0.7 ns allowed over all
+sample-clock registers.
 
 The tree builder balances the branches behind the test clock muxes by
 delaying ``clk_sample`` ahead of the muxes, where the scan clocks do not
@@ -3135,13 +3159,25 @@ SRAM clocks. ``flow/sram_clock_tap.tcl`` takes each SRAM's clock pins
 (``A_CLK`` and ``A_BIST_CLK``, and the ``B_`` pair of the two-port macro) off
 the branch that the tree built for them and drives them from a buffer of
 their own. The buffer taps the branch of the flops that feed the SRAM, below
-the test clock mux, at the latest point that gives the SRAM's clock 0.8 ns
-(slow) and 0.34 ns (fast) of advance, above the required 0.67 ns and
-0.30 ns. A tap far from the SRAM gets a buffer every 300 um. The advance is
+the test clock mux, at the latest point that gives the SRAM's clock the
+aimed advance, above the required 0.67 ns (slow) and 0.30 ns (fast): 0.72
+and 0.32 ns in the partition, and 1.0 and 0.47 ns in the top, whose taps
+to the deskew SRAMs run up to 2 mm and lost up to 0.20 and 0.15 ns to
+routing against the placement's estimate (runs/29). The partition's aims
+stay low because its east SRAMs reach them only by delaying their feeding
+flops, which widens the skew, and routing kept its estimate within 5 ps. A tap far from the
+SRAM gets a buffer every 300 um. The advance is
 measured as the earliest arrival at the feeding flops less the SRAM's
 latest arrival, with the 5% derates, as the macros' input hold is checked.
 The rest of the tree keeps its latency. A clock latency asked on the SRAM
 pins instead reached the advance by delaying every other register.
+
+Where no tap gives the advance, the SRAM lies further from the clock's
+entry than the flops that feed it, as the partition's east SRAMs do from
+its west ``clk`` pin once the tree is short. The feeding flops then move to
+nets of their own behind one buffer on each of their leaf nets, a buffer
+more each round, until the advance is reached. The partition's east SRAMs
+need two rounds, about 0.2 ns, on 32 and 29 leaf nets (runs/29).
 
 After the taps the flow reads its constraints again on the built tree, so
 that the port budgets count from the mean arrival at the flops, and repairs
@@ -3156,12 +3192,12 @@ runs record:
    * - figure
      - slow
      - fast
-   * - partition, its flops from its ``clk`` pin (run 06)
-     - 1.93 to 2.18 ns
-     - 0.85 to 0.93 ns
-   * - partition, least SRAM advance
-     - 0.90 ns
-     - 0.38 ns
+   * - partition, its flops from its ``clk`` pin (run 29)
+     - 1.58 to 1.95 ns
+     - 0.69 to 0.85 ns
+   * - partition, least SRAM advance (run 29)
+     - 0.78 ns
+     - 0.33 ns
 
 The top's figures depend on the stream's RTL, which is still changing, and
 are kept with the runs. The plan's trunks on Metal5 and TopMetal1
@@ -3317,12 +3353,16 @@ merged constraints:
 - The routed timing ECO (``flow/eco.tcl``) runs its two rounds on sign-off's
   extraction and its own with setup repair alone on the flow's constraints
   (``modes_eco``). Sign-off then extracts that result, and a round of its
-  own (``flow/eco_hold_modes.tcl``, ``modes_hold``) repairs hold alone in
-  the four modes' scenes on sign-off's extraction, reroutes the touched nets
-  and repairs antennas as the other rounds do. The layout's own nominal
-  extraction read the scan steps from the partitions' ``scan_out`` pins up
-  to 0.13 ns later than sign-off's at the fast corner, which hid misses
-  that sign-off then found (runs/23).
+  own (``flow/eco_hold_modes.tcl``, ``modes_hold``) repairs setup and then
+  hold in the four modes' scenes on sign-off's extraction, reroutes the
+  touched nets and repairs antennas as the other rounds do. The layout's
+  own nominal extraction read the scan steps from the partitions'
+  ``scan_out`` pins up to 0.13 ns later than sign-off's at the fast corner,
+  which hid misses that sign-off then found (runs/23). Setup is repaired
+  there with 0.35 ns of margin, because only these scenes time the shift
+  stagger, and the partitions' views read the step from ``u_pair3``'s
+  ``scan_out[1]`` 0.28 ns earlier than flat timing of both levels did
+  (runs/29).
 - The scan output stage of release 1.1 (``flow/eco_scan_out.tcl``) follows
   unchanged, on the new ECO's final database, so ``scan_out`` is 0 outside
   test from reset on.
@@ -3878,8 +3918,8 @@ resets, its detector's readout and its timing loop's hang-up detector.
 Mutants
 ~~~~~~~
 
-Every surviving mutant gets a better test. On the RTL of release 2.0 the
-top's draw catches 26 of 30 and 18 of 20 in control logic, and the
+Every surviving mutant gets a better test. On the RTL of release 2.1 the
+top's draw catches 26 of 30 and 17 of 20 in control logic, and the
 partition's 28 of 30 and 20 of 20. Three survivors lie in the detector's
 best-state search: bit 3 of state 4's metric stuck at 0 on one input of
 group 1's first mux (top), and bit 2 of state 11's and bit 7 of state 0's
@@ -3889,8 +3929,16 @@ their metrics a few units apart and a third state's survivor differs,
 which the front end's output at the ports does not make. The detector's
 unit case ``close_metrics`` places samples on the boundary between two
 levels to make exactly that, and each of the three mutated copies fails
-it while the design passes (``make unit-benches``). The other five of the
-top stay alive because no test at the ports can tell them from the design:
+it while the design passes (``make unit-benches``). One survivor lies in the
+timing loop's lock flag: bit 0 of track 6's count of nonzero decisions
+stuck at 0, which holds the count at 0, so that the flag never sets and
+the track acts as release 2.0's. In the top bench's ``impulses`` case
+release 2.0's behaviour slips tracks 0 and 3 but not track 6. The front
+end's unit case ``impulses`` locks one track and sends 3,500 samples of
++-20 steps on every tenth: the mutated copy fails it with 5,269
+mismatches, a copy that clears the flag after four windows with 3,223, and
+the design passes. The other five of the top stay alive because no test at
+the ports can tell them from the design:
 - The reset of the register side's memory request. The request also falls
   through the abort, one ``clk_reg`` cycle later, because the reset clears
   the synchronized out-of-reset flag that drives the abort. The mutant is

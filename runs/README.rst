@@ -313,3 +313,18 @@ yet.
      - partition 49,227 cells, 84.6% routed; top drop fed at the taps VDD
        1.024%, VSS 0.992% (shift 0.906%, 0.896%); current density open on
        two Metal1 segments
+   * - `29 <29_lock_flag.rst>`_
+     - both
+     - release 2.1: the hang-up detector's lock flag, both levels laid out
+       again with the partition's pins kept, its own clock spans, delayed
+       SRAM-feeding flops, TopMetal2 over the top's 4 um VSS straps and
+       setup repaired in the signed-off modes; whole sign-off of both
+       levels with record, own checks, bus checks, shift drop
+     - partition +0.301, top +0.391 (func); shift +0.083 and +0.666
+     - 0
+     - partition +0.086, top +0.033
+     - top 14,813 tracks over the adjusted capacity, none over the raw
+     - 0
+     - partition 49,430 cells, 84.2% routed; top drop fed at the taps VDD
+       1.005%, VSS 0.729% (shift 0.809%, 0.695%); current density within
+       its limits
