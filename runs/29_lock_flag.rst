@@ -258,7 +258,8 @@ scan shift at both levels, BIST of all 24 SRAMs on the final netlists, the
 X check on RTL and netlists, equivalence of both levels and of the top
 with ``test_mode`` free), ``make unit-benches``, ``make ir-shift``, ``make
 test-windows``, ``make bus-checks`` and ``make handoff`` passed, and
-``make sim-bad-cases`` failed on every bad case as it must. The flow
+``make sim-bad-cases``, ``make own-bad-cases`` and ``make
+handoff-bad-cases`` saw every bad case fail as it must. The flow
 checks pass on both levels with no open item: the partition's first
 placement reads +0.191 ns and the top's -0.235 ns against the bound of
 -0.33 ns, and the top's routed stage before the ECO's hold round reads
