@@ -273,6 +273,11 @@ limit, at a partition flop that the SRAM taps delayed.
 port arcs, within 2.16 ps of the timer in checks and earliest delays and
 10.38 ps in the latest delays at the slow corner.
 
+``.ci/run`` on a clean clone of commit cb1455f, with an empty HOME, passed
+5 of 5 (benches, coverage and mutants 801 s, the layout flow and its checks
+732 s, netlist simulations and unit benches 174 s, equivalence 101 s) and
+rebuilt the final DEFs above byte for byte.
+
 Not checked
 -----------
 
